@@ -1,0 +1,462 @@
+===============================================
+Pumori-FDG focal-delay generator specification
+===============================================
+
+1 Function
+==========
+
+The focal-delay generator computes, for every active receive line and focal
+point, the delay of each element of the active 64-element aperture. Each delay
+is computed directly from the geometry, with no delay tables:
+
+.. code-block:: text
+
+   delay = min(tx + root((xe - xf)^2 + (ze - zf)^2) + lens, 2^20 - 1)
+   tx    = root((xf - xo)^2 + (zf - zo)^2)
+
+(xe, ze) and lens belong to the element, (xf, zf) is the focus and (xo, zo)
+the transmit origin. root() is the nonrestoring square root of the exact
+radicand, truncated (floor). The block is one instance per chip in IHP SG13G2
+and runs at 140 MHz. Its ports, command format, registers and the outcome of
+every request that can meet another are specified in the companion document,
+Pumori-FDG focal-delay generator interface. This document specifies how the
+block is built.
+
+1.1 Number formats
+------------------
+
+The number formats are the following. Every coordinate, distance and delay
+has the same LSB, 1/16 of the sound path in one 35 MHz sample.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Coordinate (x, z, xf, zf, xo, zo)
+     - 18
+     - two's complement
+   * - Difference
+     - 19
+     - two's complement, range -262,143 to 262,143
+   * - Radicand
+     - 38
+     - unsigned, exact, below 2^37
+   * - Root (tx, d)
+     - 19
+     - unsigned, floor, at most 370,727
+   * - Lens offset
+     - 20
+     - unsigned
+   * - Delay
+     - 20
+     - unsigned, saturating at 1,048,575
+   * - Focus step
+     - 14
+     - two's complement with 6 fraction bits
+   * - Focus accumulator
+     - 24
+     - two's complement with 6 fraction bits, wraps
+
+The lens offset is 20 bits wide, so that tx + d + lens can exceed 2^20 - 1 and
+the saturation is reachable (with 16 bits the sum would stay below 806,990).
+
+1.2 Throughput and sizing
+-------------------------
+
+The block delivers eight delays per cycle. A 64-channel aperture takes eight
+cycles, and each of four interleaved lines is refreshed every 32 cycles, which
+is 8 samples at 35 MHz. The sizing parameter ``LANES`` (lanes per tile) is 2,
+so there are four tiles of two lanes, eight coordinate banks and four line
+slots. ``LANES`` = 1 (four lanes, four banks of 256 x 64 with 128 words used,
+two lines) is not implemented.
+
+2 Architecture
+==============
+
+2.1 Units
+---------
+
+The block is built from the following units in data-flow order. The distance
+tile is hardened once and placed four times. Cell counts are the plan's
+estimates until the first synthesis replaces them (section 10).
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Function
+   * - Register port
+     - ``fdg_regs``
+     - top, both clocks
+     - Four-phase port on ``clk_cfg``, level handshake to ``clk_core``, control, status, staging
+   * - Line sequencer
+     - ``fdg_seq``
+     - top
+     - Command register, four slots, geometry reads, frame counter, turns, focus stepping, bank addresses
+   * - Transmit distance unit
+     - ``fdg_txd``
+     - top
+     - One transmit distance per turn, through the lane's own distance pipeline
+   * - Element feeders
+     - ``fdg_feed``
+     - top
+     - Eight coordinate banks, read capture and the rotation crossbar
+   * - Broadcast
+     - ``fdg_bcast``
+     - top
+     - Focus, transmit distance and tag to the four tiles with fixed latency
+   * - Distance tile
+     - ``fdg_tile``
+     - tile, 4 instances
+     - Two lanes ``fdg_lane`` of subtract, square, sum, root and final add
+   * - Output collector
+     - ``fdg_collect``
+     - top
+     - One register stage driving the delay stream
+   * - Wrappers
+     - ``fdg_sram_64x64``, ``fdg_sram_256x64``, ``fdg_clock_gate``, ``fdg_sync``, ``fdg_reset_sync``
+     - both
+     - SRAM macros with their port registers, clock gate, synchronisers
+
+2.2 Element path
+----------------
+
+Every element read follows the same path, counted in edges of ``clk_core``
+from the edge E0 at which a bank captures its read address.
+
+.. list-table:: Element path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed
+   * - E-1
+     - Bank address and control flops (synchronous reset)
+     - At the macro's pin edge
+   * - E0
+     - Bank read
+     - Macro
+   * - E1
+     - Read-data capture flops
+     - Within 100 um of the macro's pins
+   * - E2
+     - Lane-select registers (rotation crossbar output) and broadcast drivers
+     - Under the tile they feed
+   * - E3
+     - Tile stage T1 (input port registers)
+     - Tile
+   * - E13
+     - Tile stage T11 (output port registers)
+     - Tile
+   * - E14
+     - Collector registers, driving ``dly_*``
+     - North strip
+
+The element read to delay out latency is therefore 14 cycles, constant, against
+the specification's limit of 20. The tile latency is 11 cycles, the same in
+every tile, against the limit of 13. A stage added for placement must go into
+the bank bus, the lane-select path and the broadcast at once, so that the
+element data stays paired with its focus, transmit distance and tag.
+
+2.3 Tile stage map
+------------------
+
+The tile has eleven register stages. T1 registers every input, T11 drives
+every output, and the nine stages between them hold the distance pipeline
+``fdg_dist``, which the transmit distance unit reuses. tx + lens is added in
+stage 2, so that the last stage holds only the last root rows, one two-input
+add and the saturation. Each root row is an add or subtract of the row's own
+width whose sign steers the next row, so rows are never split across stages.
+The delays below are estimates from the slow-corner Liberty before synthesis,
+to be replaced by the placed figures.
+
+.. list-table:: Tile stage map (logic ending at each stage)
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Estimate (ns)
+   * - T1
+     - Input port registers (no logic inside the tile)
+     - 0.0
+   * - T2
+     - dx, dz, partial products of both squares, tx + lens
+     - 4.3
+   * - T3
+     - Sum of partial products, exact 38-bit radicand
+     - 4.2
+   * - T4 to T10
+     - Root rows, narrow rows grouped, wide rows two to a stage
+     - 3.8 to 4.4
+   * - T11
+     - Last root rows, final add and saturation
+     - 4.2
+
+The specification's stage balance requires every stage's worst path to lie
+within 10% of the period (0.714 ns) of the worst stage's. The stage budget at
+the slow corner is about 5.8 ns: 7.14 ns less 0.21 ns uncertainty, about
+0.4 ns clock-to-output of a scan flop, 0.2 ns setup and 5% derate on the rest.
+
+3 Line sequencer
+================
+
+3.1 Frame schedule
+------------------
+
+A free-running 5-bit frame counter fc divides time into frames of 32 cycles.
+Slot s owns the turn cycles fc = 8s to 8s+7, in which it issues groups 0 to 7.
+The transmit distance of the slot's next focal point is fed to ``fdg_txd`` at
+fc = (8s + 13) mod 32, which is 19 cycles before the turn. ``fdg_txd`` takes
+11 cycles and its result is stored in the slot's transmit distance register
+one edge later, 8 cycles before the turn. The register is written again
+24 cycles after the turn begins, once the turn has ended and the bank reads
+have passed the broadcast.
+
+.. list-table:: Events of slot s in one frame
+   :header-rows: 1
+
+   * - fc
+     - Event
+   * - 8s + 13 (previous frame)
+     - Focus and origin fed to the transmit distance unit
+   * - 8s + 24 (previous frame)
+     - Transmit distance stored for the slot
+   * - 8s to 8s + 7
+     - Turn: groups 0 to 7 issued, bank addresses in the address flops
+   * - end of 8s + 7
+     - Focus accumulators stepped, remaining count decremented
+
+3.2 Starting lines
+------------------
+
+Commands load slots and a start flag starts every loaded slot in one frame,
+so that the lines of one transmit all start together at a known time. The
+decision is taken at fc = 13, the feed cycle of slot 0, where every starting
+slot becomes active. When a start command moves at edge m while no line runs,
+the frame counter is set to 10 at edge m, so fc = 13 falls in the cycle after
+edge m + 3, the first cycle in which the slot registers hold the new line. The
+first group of slot 0 then leaves the block after edge m + 37. The lead time
+from the move to the first output is made of the geometry read (3 edges), the
+transmit distance (19 cycles from the feed to the turn) and the element path
+(15 cycles from the turn cycle to the output cycle).
+
+3.3 Bank addressing
+-------------------
+
+Element e of probe table p is stored in bank e mod 8 at word 32p + e div 8.
+For first element a, lane j of group g takes channel 8g + j, which is element
+a + 8g + j in bank (a + j) mod 8. Bank b is therefore read at word
+{p, (a div 8 + g + (b < a mod 8)) mod 32} and lane j selects bank
+(a mod 8 + j) mod 8. The selection travels with the read and is applied at E2.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The block holds ten single-port SRAM macros of the PDK. All share one 64-bit
+write-data bus. A_BM is tied to all ones, A_DLY to 1, and the BIST pins are
+tied off inside the wrappers.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words
+     - Content
+   * - ``u_feed.u_bank0`` to ``u_bank7``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64
+     - Element e of table p at bank e mod 8, word 32p + e div 8
+   * - ``u_seq.u_rxgeom``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - Receive geometry, word 128t + line
+   * - ``u_seq.u_txgeom``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - Transmit geometry, word 128t + line
+
+The word layouts are given in the interface document, section 4.2.
+
+4.2 Read timing
+---------------
+
+The macro's clock-to-output at the slow corner is 5.15 to 5.35 ns, depending
+on load. With 5% derate, 0.21 ns uncertainty and about 0.2 ns setup, the read
+data has about 1.1 ns left for the wire to the capture flops, which are placed
+within 100 um of the macro's pins for that reason. The capture flops and the
+address and control flops are inside the SRAM wrappers. The address and
+control flops take the synchronised core reset synchronously.
+
+4.3 Register-port access
+------------------------
+
+A table write of half 1 writes the staging register and the new half as one
+64-bit word. The core performs each table access in at most 8 cycles from
+accepting the request to raising its acknowledge. The bank address flops are
+shared between the sequencer's reads and the register port, which reaches the
+element tables only while no slot is starting or active.
+
+5 Clocks and resets
+===================
+
+5.1 Clock domains
+-----------------
+
+``clk_core`` (140 MHz) clocks everything but the ``clk_cfg`` side of the
+register port. ``clk_cfg`` (50 MHz) is asynchronous to it. In scan shift both
+clock ports run at 25 MHz. The signals that cross between the domains are
+these, and no other.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Request level
+     - ``clk_cfg``
+     - ``clk_core``
+     - Two-flop synchroniser ``fdg_sync``
+   * - Acknowledge level
+     - ``clk_core``
+     - ``clk_cfg``
+     - Two-flop synchroniser ``fdg_sync``
+   * - Address, write flag, write data hold registers
+     - ``clk_cfg``
+     - ``clk_core``
+     - Held while the request is high, read after the synchronised request
+   * - Read-data hold register
+     - ``clk_core``
+     - ``clk_cfg``
+     - Held while the acknowledge is high, read after the synchronised acknowledge
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - pin
+     - own domain
+     - Reset synchroniser ``fdg_reset_sync``
+
+Every crossing path is bounded by a maximum delay of one ``clk_core`` period
+(7.14 ns), so the held data has settled before the synchronised level that
+qualifies it.
+
+5.2 Resets
+----------
+
+Each reset pin feeds a two-flop synchroniser without asynchronous clear, so
+both the assertion and the release are synchronised. Every register that has a
+reset takes the synchronised reset synchronously, and the data pipeline
+registers have none. A reset asserted at any time therefore changes every
+register at a clock edge, so no macro control pin can move inside the macro's
+setup and hold window, and no upstream state can reach it half cleared. The
+tiles' ``rst_n`` is the synchronised core reset. The hold registers of the
+register port, the read-data hold register and the staging register have no
+reset, so a reset of one domain cannot change data that the other domain may
+still copy. The minimum reset lengths and the effect of each reset alone are
+given in the interface document, section 5.3.
+
+6 Scan and clock gating
+=======================
+
+Every flip-flop is replaced by its scan twin after the floorplan and stitched
+by placement after global placement. Chains hold at most 250 flops, lie inside
+one clock domain and one level, and need no lockup latch. Each tile has
+``TILE_CHAINS`` = 10 chains on its own ports, wired at the top to their own
+top-level port pairs, and the top has ``TOP_CHAINS`` = 14 chains of its own,
+54 pairs in all. The chain counts follow the estimated flop counts and are
+corrected from the first synthesis.
+
+Clock gating is written into the RTL through ``fdg_clock_gate``
+(sg13g2_slgcp_1), one gate for each pipeline stage and each register group
+with an enable. The gate's SCE is ``scan_en``, so that shift clocks every flop.
+
+7 Power grid
+============
+
+Metal1 and Metal5 are both horizontal in this PDK, so a Metal5 strap reaches
+only the rail under it. The tile joins its Metal1 rails to narrow Metal4 straps
+at a wide pitch, and those to Metal5 straps, which are the tile's supply pins.
+The top has the same structure in its own areas, TopMetal1 straps across the
+die, Metal5 stripes across each SRAM's Metal4 supply pins, and TopMetal1
+connections to the tiles' Metal5 straps. TopMetal2 is left to the chip. The
+specification's 3% static drop per rail is shared as 1.5% in the tile and 1.5%
+at the top.
+
+8 Floorplan
+===========
+
+The floorplan follows the data flow from the commands and memories in the
+south to the delay stream in the north. The outline is fixed at RTL freeze from
+measured areas. The bands from north to south are the following.
+
+.. list-table:: Bands (plan estimates)
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Content
+   * - North strip
+     - 40
+     - Collector flops, 166 ``dly_*`` pins, each tile's 40 delay pins above it
+   * - Tile row
+     - 490
+     - ``u_tile0`` (west) to ``u_tile3``, channels of 20 um
+   * - Logic band
+     - 230
+     - Lane select and broadcast drivers under each tile, sequencer, transmit distance unit, register port at the west end
+   * - Macro double row
+     - 205
+     - Five columns of two macros back to back, row A in R0 facing south, row B in MX facing north
+   * - South channel
+     - 40
+     - Row A's capture and address flops, 34 ``cmd_*`` pins in the middle
+
+From west to east the macro columns are ``u_rxgeom`` under bank 1, bank 0
+under bank 3, bank 2 under bank 5, bank 4 under bank 7, and bank 6 under
+``u_txgeom``. Tiles route signals on Metal1 to Metal4 with their grid on
+Metal5. The top routes signals up to Metal5 and never over a tile.
+
+9 Timing budgets
+================
+
+Port delays count from the mean clock arrival at the port registers.
+
+.. list-table:: Port budgets, mode func
+   :header-rows: 1
+
+   * - Ports
+     - Input (ns)
+     - Output (ns)
+     - Clock
+   * - ``dly_*``
+     -
+     - 2.86
+     - ``clk_core``
+   * - ``cmd_*``
+     - 3.2
+     - 3.2
+     - ``clk_core``
+   * - ``cfg_*``
+     - 10
+     - 10
+     - ``clk_cfg``
+
+Uncertainty is 0.21 ns for setup and 0.05 ns for hold on ``clk_core``, and
+0.6 and 0.05 ns on ``clk_cfg``, in both modes. OCV is 5% on cells and nets.
+The tile's ports are registered at once on both sides, and the top drives
+them from registers just south of the tile and receives them in the north
+strip, so the tile is given 3.5 ns of each period at its ports.
+
+10 Sizing
+=========
+
+The plan estimates 15,500 cells for each tile and 16,000 for the top's own
+logic, 78,000 placed in all. The measured counts of the first synthesis and
+the choice of ``LANES`` are recorded here once they are known.
