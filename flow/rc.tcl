@@ -1,0 +1,32 @@
+# ============================================================================
+# rc.tcl : wire parasitics for estimates before extraction
+# ============================================================================
+
+# Values of the OpenROAD flow's IHP SG13G2 platform (setRC.tcl), correlated
+# against extraction. Metal1 has a tiny positive capacitance there because
+# the fitted value came out negative.
+#
+# Each value is set for a named corner. Without -corner, set_layer_rc also
+# overwrites the layer resistance of the technology in the database (Metal1
+# then reads 1.37 instead of 0.135 ohm a square), and that database would
+# carry it on into every later stage and grid analysis.
+
+foreach corner {slow fast} {
+
+  # Layers, kohm/um and pF/um
+  set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576e-03 -capacitance 1.0e-10
+  set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
+  set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
+  set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
+  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+
+  # Vias, kohm per cut
+  set_layer_rc -corner $corner -via Via1 -resistance 2.0e-03
+  set_layer_rc -corner $corner -via Via2 -resistance 2.0e-03
+  set_layer_rc -corner $corner -via Via3 -resistance 2.0e-03
+  set_layer_rc -corner $corner -via Via4 -resistance 2.0e-03
+
+  # Estimates before global routing
+  set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+  set_wire_rc -corner $corner -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
+}

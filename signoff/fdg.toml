@@ -1,0 +1,53 @@
+# Pumori-FDG top level: sign-off configuration
+include = "signoff/fdg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fdg/1_synth.v"
+odb   = "build/fdg/7_final.odb"
+gds   = "build/fdg/7_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdg_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "fdg_tile"
+lef  = "build/fdg_tile/views/fdg_tile.lef"
+gds  = "build/fdg_tile/7_final.gds"
+lib  = { slow = "build/fdg_tile/views/fdg_tile_slow_1p08V_125C.lib", typical = "build/fdg_tile/views/fdg_tile_typ_1p20V_25C.lib", fast = "build/fdg_tile/views/fdg_tile_fast_1p32V_m40C.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+reason = "asynchronous reset pins, each into its own domain's reset synchroniser"
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the design is fully synchronous and scan needs no test-mode control; the port is kept for the chip's test controller"
+
+# Power
+[power]
+workload = "test=workload"

@@ -1,0 +1,38 @@
+# Pumori-FDG distance tile: sign-off configuration
+include = "signoff/fdg_tile.limits.toml"
+design = "designs/fdg_tile.json"
+
+[files]
+synth = "build/fdg_tile/1_synth.v"
+odb   = "build/fdg_tile/7_final.odb"
+gds   = "build/fdg_tile/7_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdg_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdg_tile_shift.sdc"]
+
+# Port budget given by the top: registers on both sides of every port
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile is fully synchronous and scan needs no test-mode control inside it; the port is kept for the chip's test controller"
