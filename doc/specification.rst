@@ -169,37 +169,57 @@ The tile has eleven register stages. T1 registers every input, T11 drives
 every output, and the nine stages between them hold the distance pipeline
 ``fdg_dist``, which the transmit distance unit reuses. tx + lens is added in
 stage 2, so that the last stage holds only the last root rows, one two-input
-add and the saturation. Each root row is an add or subtract of the row's own
-width whose sign steers the next row, so rows are never split across stages.
-The delays below are estimates from the slow-corner Liberty before synthesis,
-to be replaced by the placed figures.
+add and the saturation. Each root row is one adder whose second operand is
+steered by the sign of the row before, so rows are never split across stages.
+The squares are formed as carry-save pairs and every adder is a Kogge-Stone
+prefix adder written in the RTL, so the stage delays do not depend on how
+synthesis maps arithmetic operators.
+
+The stage map below was set from the worst arrival at each stage's registers in
+the synthesised tile at the slow corner (ideal clock, no wire load). The
+exact radicand is never registered, because stage 3 would otherwise be too
+short to balance.
 
 .. list-table:: Tile stage map (logic ending at each stage)
    :header-rows: 1
 
    * - Stage
      - Logic
-     - Estimate (ns)
+     - Flops
+     - Synthesised worst arrival (ns)
    * - T1
-     - Input port registers (no logic inside the tile)
-     - 0.0
+     - Input port registers
+     - 173
+     - 0.36
    * - T2
-     - dx, dz, partial products of both squares, tx + lens
-     - 4.3
+     - dx, dz, both squares as sum and carry pairs, tx + lens
+     - 320
+     - 3.73
    * - T3
-     - Sum of partial products, exact 38-bit radicand
-     - 4.2
-   * - T4 to T10
-     - Root rows, narrow rows grouped, wide rows two to a stage
-     - 3.8 to 4.4
+     - Exact radicand and root rows 1 and 2
+     - 126
+     - 3.18
+   * - T4
+     - Root rows 3 to 5
+     - 126
+     - 3.39
+   * - T5 to T10
+     - Two root rows each (rows 6 to 17)
+     - 126 each
+     - 3.29 to 3.52
    * - T11
-     - Last root rows, final add and saturation
-     - 4.2
+     - Root rows 18 and 19 (both results formed, the sign selects), final add and saturation
+     - 46
+     - 3.41
 
-The specification's stage balance requires every stage's worst path to lie
-within 10% of the period (0.714 ns) of the worst stage's. The stage budget at
-the slow corner is about 5.8 ns: 7.14 ns less 0.21 ns uncertainty, about
-0.4 ns clock-to-output of a scan flop, 0.2 ns setup and 5% derate on the rest.
+The largest gap below the worst stage is 0.55 ns after synthesis. The
+specification's stage balance requires every stage's worst path to lie within
+10% of the period (0.714 ns) of the worst stage's, on the placed and routed
+tile. The stage budget at the slow corner is about 5.8 ns: 7.14 ns less
+0.21 ns uncertainty, about 0.6 ns clock-to-output of a loaded scan flop,
+0.5 ns of scan flop setup and 5% derate on the rest. Placement adds wire
+delay and buffering to every stage, which is why eleven stages were kept
+although the synthesised figures would fit fewer.
 
 3 Line sequencer
 ================
