@@ -198,13 +198,15 @@ command. It moves into its slot at the edge m after the edge a at which it was
 accepted (m = a + 1), unless the slot is starting or active, in which case it
 waits and moves at the first edge after the slot becomes idle. Both geometry
 words of the line (word 128t + line of each geometry table) are read at edge
-m + 1, and the slot is loaded from them at edge m + 3. A command for a
-loaded slot replaces the line that was loaded there. While a command waits,
-``cmd_ready`` stays low, so a command for a busy slot holds back the commands
-behind it.
+m + 1, and the slot registers are loaded from them at edge m + 3. The slot
+counts as loaded from edge m, and the ``loaded`` bit of ``STATUS`` is set
+then. A command for a loaded slot replaces the line that was loaded there.
+While a command waits, ``cmd_ready`` stays low, so a command for a busy slot
+holds back the commands behind it.
 
-A command with ``start`` set marks every loaded slot, its own included, as
-starting. The starting slots become active together at the next frame start
+A command with ``start`` set marks, at its move, every loaded slot, its own
+included, as starting. A start command that waits for its slot marks the slots
+when it moves. The starting slots become active together at the next frame start
 (section 3.3) and run their lines in that frame and the frames after it. A
 command with ``start`` clear only loads its slot.
 
@@ -222,9 +224,9 @@ focal point per frame, so each line is refreshed every 32 cycles (8 samples of
 the beamformer's 35 MHz sample clock), and the stream carries eight delays in
 every cycle while four lines are active.
 
-The delay of group g of focal point k of slot s leaves the block exactly
-14 cycles after its turn cycle, so the stream repeats the frame schedule with a
-fixed offset.
+The delay of group g of focal point k of slot s is on ``dly_*`` 15 cycles
+after its turn cycle, so the stream repeats the frame schedule with a fixed
+offset.
 
 When a start command moves at edge m while no slot is active or starting, the
 frame counter restarts, and group g of focal point k of slot s is on ``dly_*``
@@ -490,4 +492,7 @@ one served once. A table write served again writes the same word, because the
 staging register keeps its value through both resets. A status clear served
 again clears only marked bits (section 4.4).
 
-No port acknowledges a transfer while the logic behind it is in reset.
+No port acknowledges a transfer while the logic behind it is in reset. An
+acknowledge that the core raised before its reset took effect can still reach
+``cfg_ack`` up to three ``clk_cfg`` cycles later, because it is already in the
+port's synchroniser. The access it acknowledges was completed before the reset.

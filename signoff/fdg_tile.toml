@@ -36,3 +36,10 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile is fully synchronous and scan needs no test-mode control inside it; the port is kept for the chip's test controller"
+
+# Macros of the rest of the design, for the testbench that tests the tile where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
