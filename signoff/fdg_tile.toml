@@ -43,3 +43,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Tile alone, with resets of its own rst_n shorter than the top's
+[[extra_bench]]
+top      = "fdg_tile_tb"
+files    = ["model/fdg_model.sv", "tb/fdg_tb_pkg.sv", "tb/fdg_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
