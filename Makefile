@@ -6,7 +6,10 @@ THREADS  := 4
 YOSYS    := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-export THREADS
+# KLayout's Python module streams the GDS
+PYTHON_EXE ?= python3
+
+export THREADS PYTHON_EXE
 export TMPDIR := /tmp
 
 .PHONY: all FORCE
@@ -52,7 +55,7 @@ build/$(1)/stamps/pdn: build/$(1)/2_floorplan.odb flow/pdn.tcl flow/$(1)/pdn.tcl
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/3_pdn.log flow/pdn.tcl
 
-build/$(1)/stamps/place: build/$(1)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+build/$(1)/stamps/place: build/$(1)/3_pdn.odb flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl \
     flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/place
@@ -64,12 +67,48 @@ build/$(1)/stamps/report_place: build/$(1)/4_place.odb flow/report.tcl \
 build/$(1)/reports/4_place_summary.txt: build/$(1)/stamps/report_place
 	$$($(1)_ENV) STAGE=4_place $(OPENROAD) -log build/$(1)/logs/4_place_report.log flow/report.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2) clean-$(2)
+build/$(1)/stamps/cts: build/$(1)/4_place.odb flow/cts.tcl flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
+	$$(stamp)
+build/$(1)/5_cts.odb: build/$(1)/stamps/cts
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_cts.log flow/cts.tcl
+
+build/$(1)/stamps/report_cts: build/$(1)/5_cts.odb flow/report.tcl \
+    flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(4) $(SHARED) FORCE
+	$$(stamp)
+build/$(1)/reports/5_cts_summary.txt: build/$(1)/stamps/report_cts
+	$$($(1)_ENV) STAGE=5_cts $(OPENROAD) -log build/$(1)/logs/5_cts_report.log flow/report.tcl
+
+build/$(1)/stamps/route: build/$(1)/5_cts.odb flow/route.tcl flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
+	$$(stamp)
+build/$(1)/6_route.odb: build/$(1)/stamps/route
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/6_route.log flow/route.tcl
+
+build/$(1)/stamps/final: build/$(1)/6_route.odb flow/finish.tcl flow/gds.py \
+    flow/$(1)/settings.tcl $(SHARED) FORCE
+	$$(stamp)
+build/$(1)/7_final.odb: build/$(1)/stamps/final
+	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/7_final.log flow/finish.tcl
+
+# The final session writes the netlist, the parasitics and the GDS too
+build/$(1)/7_final.gds: build/$(1)/7_final.odb
+	@test -f $$@
+
+build/$(1)/stamps/report_final: build/$(1)/7_final.odb flow/report.tcl \
+    flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4) $(SHARED) FORCE
+	$$(stamp)
+build/$(1)/reports/7_final_summary.txt: build/$(1)/stamps/report_final
+	$$($(1)_ENV) STAGE=7_final MODE=func $(OPENROAD) -log build/$(1)/logs/7_final_report.log flow/report.tcl
+	$$($(1)_ENV) STAGE=7_final MODE=shift $(OPENROAD) -log build/$(1)/logs/7_final_report_shift.log flow/report.tcl
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-final $(2) clean-$(2)
 $(2)-synth:     build/$(1)/1_synth.v
 $(2)-floorplan: build/$(1)/2_floorplan.odb
 $(2)-pdn:       build/$(1)/3_pdn.odb
 $(2)-place:     build/$(1)/4_place.odb build/$(1)/reports/4_place_summary.txt
-$(2):           $(2)-place
+$(2)-cts:       build/$(1)/5_cts.odb build/$(1)/reports/5_cts_summary.txt
+$(2)-route:     build/$(1)/6_route.odb
+$(2)-final:     build/$(1)/7_final.gds build/$(1)/reports/7_final_summary.txt
+$(2):           $(2)-place $(2)-cts $(2)-final
 
 clean-$(2):
 	rm -rf build/$(1)/stamps build/$(1)/logs build/$(1)/reports build/$(1)/[0-9]_* \

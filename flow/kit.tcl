@@ -31,6 +31,41 @@ set port_buffer sg13g2_buf_4
 set dont_use    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets as well, so a leaf
+# cluster never has more than 8 sinks.
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_branch_distance  50
+set hold_margin          0.03
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Global route capacity left free on each layer. Metal2 holds the cell pin
+# escapes, and a crowded Metal2 is what slows detailed routing here.
+set route_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_setup_floor    -0.30
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+
+# Decap cells are left out because they break the kit's M1.b rule.
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Extraction and stream
+# ----------------------------------------------------------------------------
+set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rcx_rules            $platform_dir/IHP_rcx_patterns.rules
+set cell_gds             $kit_cells/gds/sg13g2_stdcell.gds
+set macro_gds            {}
+set block_gds            {}
+
+# ----------------------------------------------------------------------------
 # Stage environment
 # ----------------------------------------------------------------------------
 set level       $::env(LEVEL)
@@ -54,11 +89,16 @@ proc read_corners {} {
   foreach lib $::macro_libs_fast { read_liberty -corner fast $lib }
 }
 
+# From the clock tree on, the port budgets in the SDC follow the mean clock
+# arrival, so the wires are estimated before the SDC is read.
 proc read_stage {odb} {
   read_db $odb
   read_corners
-  read_sdc $::flow_sdc
   source flow/rc.tcl
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc $::flow_sdc
 }

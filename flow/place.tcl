@@ -12,6 +12,7 @@ read_stage $build/3_pdn.odb
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+source flow/clone.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -7,14 +7,31 @@ source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
 set stage    $::env(STAGE)
-set mode_sdc constraints/${level}_func.sdc
-set out      $reports/${stage}
+set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set mode_sdc constraints/${level}_$mode.sdc
+set out      $reports/${stage}[expr {$mode eq "func" ? "" : "_$mode"}]
 
 read_db $build/$stage.odb
 read_corners
-read_sdc $mode_sdc
 source flow/rc.tcl
-estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The final stage is timed on its extracted parasitics, each scene with its
+# corner's copy, and earlier stages on placement estimates. From the tree
+# on, the SDC's port budgets follow the clock arrival, so the parasitics
+# come before the SDC.
+regexp {^(\d+)_} $stage -> stage_number
+set ::clock_tree_built [expr {$stage_number >= 5}]
+if {$stage_number >= 7} {
+  read_spef -corner slow $build/${stage}_slow_1p08V_125C.spef
+  read_spef -corner fast $build/${stage}_fast_1p32V_m40C.spef
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $mode_sdc
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # ----------------------------------------------------------------------------
 # Timing
