@@ -151,6 +151,7 @@ module fdg_regs
     CORE_ISSUE,
     CORE_MACRO,
     CORE_CAPTURE,
+    CORE_SELECT,
     CORE_RETURN,
     CORE_DONE
   } core_state_t;
@@ -235,9 +236,12 @@ module fdg_regs
   // --------------------------------------------------------------------------
   // A table access is issued at the edge that loads the macro's address
   // flops. The macro reads at the next edge, the capture flops take the word
-  // at the one after, and the read-data hold register copies it at the
-  // third. Every access completes within five edges of acceptance, inside
-  // the eight cycles that the configuration reset length allows for.
+  // at the one after, the selected half is registered at the third, and the
+  // read-data hold register copies it at the fourth. The selected-half
+  // register splits the return path, which crosses the block from the
+  // geometry macros at its ends. Every access completes within six edges of
+  // acceptance, inside the eight cycles that the configuration reset length
+  // allows for.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
@@ -263,6 +267,9 @@ module fdg_regs
           core_state <= CORE_CAPTURE;
         end
         CORE_CAPTURE: begin
+          core_state <= CORE_SELECT;
+        end
+        CORE_SELECT: begin
           core_state <= CORE_RETURN;
         end
         CORE_RETURN: begin
@@ -381,8 +388,23 @@ module fdg_regs
 
   assign table_half = half ? table_word[63:32] : table_word[31:0];
 
+  // Selected half, one edge before the hold register
+  logic [31:0] table_select;
+  logic        select_clock;
+
+  fdg_clock_gate u_select_gate (
+    .clk     (clk_core),
+    .enable  (core_state == CORE_SELECT),
+    .scan_en (scan_en),
+    .gclk    (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    table_select <= table_half;
+  end
+
   // Refused element reads and unmapped addresses return 0
-  assign read_value = table_access ? table_half
+  assign read_value = table_access ? table_select
                     : is_control   ? {31'd0, run}
                     : is_status    ? {22'd0, command_flag, table_error, slot_loaded, slot_active}
                     :                32'd0;

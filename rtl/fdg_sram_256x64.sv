@@ -23,7 +23,8 @@ module fdg_sram_256x64 (
 
   // These flops take the reset synchronously, so that a reset asserted at any
   // time moves the macro pins only at a clock edge, never inside the macro's
-  // setup and hold window.
+  // setup and hold window. The address is held between accesses, which also
+  // keeps each macro's address flops its own, next to its pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q  <= 1'b0;
@@ -34,7 +35,9 @@ module fdg_sram_256x64 (
       enable_q  <= read || write;
       write_q   <= write;
       read_q    <= read;
-      address_q <= address;
+      if (read || write) begin
+        address_q <= address;
+      end
     end
   end
 
