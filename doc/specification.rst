@@ -165,20 +165,29 @@ element data stays paired with its focus, transmit distance and tag.
 2.3 Tile stage map
 ------------------
 
-The tile has eleven register stages. T1 registers every input, T11 drives
-every output, and the nine stages between them hold the distance pipeline
-``fdg_dist``, which the transmit distance unit reuses. tx + lens is added in
-stage 2, so that the last stage holds only the last root rows, one two-input
-add and the saturation. Each root row is one adder whose second operand is
-steered by the sign of the row before, so rows are never split across stages.
-The squares are formed as carry-save pairs and every adder is a Kogge-Stone
-prefix adder written in the RTL, so the stage delays do not depend on how
-synthesis maps arithmetic operators.
+The tile has eleven register stages. T1 registers every input, and each lane
+keeps its own copy of the focus, so that the subtracts of the two lanes are not
+fed by one register across the tile. T11 drives every output. The nine stages
+between them hold the distance pipeline ``fdg_dist``, which the transmit
+distance unit reuses, and the final add. tx + lens is added in stage 2 and
+travels with the distance, so the last stage holds the last root row, one
+two-input add and the saturation. The exact radicand is never registered,
+because stage 3 would otherwise be too short to balance.
 
-The stage map below was set from the worst arrival at each stage's registers in
-the synthesised tile at the slow corner (ideal clock, no wire load). The
-exact radicand is never registered, because stage 3 would otherwise be too
-short to balance.
+Each root row is one adder whose second operand is steered by the sign of the
+row before, and rows are never split across stages. A row marked select forms
+both results and lets the sign choose, which is faster and larger. Every adder
+is a prefix adder written in the RTL. The dense Kogge-Stone network is the
+default, and stages marked sparse use the Brent-Kung network, which takes
+about twice the levels and a fraction of the cells. The squares are formed as
+carry-save pairs, so the stage delays do not depend on how synthesis maps
+arithmetic operators.
+
+The stage map below gives the logic ending at each stage and the worst arrival
+at its registers at the slow corner, after synthesis (ideal clock, no wire
+load) and after placement (estimated parasitics). Both columns come from one
+run of the tile flow through placement on this RTL (``make tile-place``, then
+``make tile-balance``).
 
 .. list-table:: Tile stage map (logic ending at each stage)
    :header-rows: 1
@@ -187,39 +196,79 @@ short to balance.
      - Logic
      - Flops
      - Synthesised worst arrival (ns)
+     - Placed worst arrival (ns)
    * - T1
-     - Input port registers
-     - 173
-     - 0.36
+     - Input port registers, focus copied for each lane
+     - 209
+     - port paths only
+     - port paths only
    * - T2
      - dx, dz, both squares as sum and carry pairs, tx + lens
      - 320
-     - 3.73
+     - 4.12
+     - 5.78
    * - T3
-     - Exact radicand and root rows 1 and 2
+     - Exact radicand and root rows 1 and 2, sparse
      - 126
-     - 3.18
+     - 3.81
+     - 5.42
    * - T4
-     - Root rows 3 to 5
+     - Root rows 3 to 6, row 3 select
      - 126
-     - 3.39
-   * - T5 to T10
-     - Two root rows each (rows 6 to 17)
-     - 126 each
-     - 3.29 to 3.52
+     - 4.10
+     - 5.29
+   * - T5
+     - Root rows 7 and 8, sparse
+     - 126
+     - 3.74
+     - 5.25
+   * - T6
+     - Root rows 9 and 10, sparse
+     - 126
+     - 4.01
+     - 5.68
+   * - T7
+     - Root rows 11 and 12, row 11 select
+     - 126
+     - 3.90
+     - 5.38
+   * - T8
+     - Root rows 13 and 14, row 13 select
+     - 126
+     - 4.02
+     - 5.63
+   * - T9
+     - Root rows 15 and 16, row 15 select
+     - 126
+     - 4.15
+     - 5.42
+   * - T10
+     - Root rows 17 and 18, row 17 select
+     - 126
+     - 3.96
+     - 5.70
    * - T11
-     - Root rows 18 and 19 (both results formed, the sign selects), final add and saturation
+     - Root row 19 (select), final add and saturation
      - 46
-     - 3.41
+     - 3.60
+     - 5.52
 
-The largest gap below the worst stage is 0.55 ns after synthesis. The
-specification's stage balance requires every stage's worst path to lie within
-10% of the period (0.714 ns) of the worst stage's, on the placed and routed
-tile. The stage budget at the slow corner is about 5.8 ns: 7.14 ns less
-0.21 ns uncertainty, about 0.6 ns clock-to-output of a loaded scan flop,
-0.5 ns of scan flop setup and 5% derate on the rest. Placement adds wire
-delay and buffering to every stage, which is why eleven stages were kept
-although the synthesised figures would fit fewer.
+After placement the worst stage is T2 at 5.78 ns and the largest gap below it
+is 0.53 ns (T5), against the specification's limit of 10% of the period
+(0.714 ns) on the placed and the routed tile. The placed tile has a setup WNS
+of +0.72 ns at the slow corner, 15,488 cells and 224,185 um2 of cell area.
+The stage budget at the slow corner is about 5.8 ns: 7.14 ns less 0.21 ns
+uncertainty, about 0.6 ns clock-to-output of a loaded scan flop, 0.5 ns of
+scan flop setup and 5% derate on the rest.
+
+Synthesis relaxes every stage towards the slowest one, and placement repairs
+only failing paths, so the stages with the most wire end highest. T2 drives a
+partial-product array from every difference bit, and the wide root rows
+broadcast their sign. The placed figures also move by up to 0.6 ns when logic
+elsewhere in the tile changes, which is why the margin to the limit must be
+checked again on the routed tile. On the same netlist, a placement repair with
+a setup margin of 1.3 ns was also run and held every stage between 5.01 and
+5.25 ns for 0.6% more cell area.
 
 3 Line sequencer
 ================

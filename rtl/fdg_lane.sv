@@ -22,12 +22,16 @@ module fdg_lane
   localparam int OFFSET_W = (LENS_W > ROOT_W ? LENS_W : ROOT_W) + 1;
 
   // --------------------------------------------------------------------------
-  // T1: element port registers
+  // T1: element and focus port registers
   // --------------------------------------------------------------------------
+  // Each lane keeps its own copy of the focus, so that the subtracts of both
+  // lanes are not fed by one register across the tile.
   logic               t1_clock;
   logic [COORD_W-1:0] t1_elem_x;
   logic [COORD_W-1:0] t1_elem_z;
   logic [LENS_W-1:0]  t1_elem_lens;
+  logic [COORD_W-1:0] t1_focus_x;
+  logic [COORD_W-1:0] t1_focus_z;
 
   fdg_clock_gate u_t1_gate (
     .clk     (clk),
@@ -40,6 +44,8 @@ module fdg_lane
     t1_elem_x    <= elem_x;
     t1_elem_z    <= elem_z;
     t1_elem_lens <= elem_lens;
+    t1_focus_x   <= focus_x;
+    t1_focus_z   <= focus_z;
   end
 
   // --------------------------------------------------------------------------
@@ -52,8 +58,11 @@ module fdg_lane
   logic                t10_valid;
   logic [ROOT_W-1:0]   root;
 
+  // The offset add has most of the stage to spare, so it takes the sparse
+  // network.
   fdg_prefix_add #(
-    .WIDTH (OFFSET_W)
+    .WIDTH  (OFFSET_W),
+    .SPARSE (1'b1)
   ) u_offset_add (
     .a        (OFFSET_W'(t1_elem_lens)),
     .b        (OFFSET_W'(txd_dist)),
@@ -70,8 +79,8 @@ module fdg_lane
     .valid_in  (valid),
     .ax        (t1_elem_x),
     .az        (t1_elem_z),
-    .bx        (focus_x),
-    .bz        (focus_z),
+    .bx        (t1_focus_x),
+    .bz        (t1_focus_z),
     .side_in   (offset),
     .valid_out (t10_valid),
     .side_out  (t10_offset),
@@ -81,33 +90,23 @@ module fdg_lane
   // --------------------------------------------------------------------------
   // T11: final add and saturation
   // --------------------------------------------------------------------------
-  // Both sums are formed while the last root row settles, so the late
-  // quotient bit only selects between two saturated results.
-  logic [OFFSET_W:0]  sum_even;
-  logic [OFFSET_W:0]  sum_odd;
-  logic [DELAY_W-1:0] delay_even;
-  logic [DELAY_W-1:0] delay_odd;
+  logic [OFFSET_W:0]  sum;
+  logic               overflow;
+  logic [DELAY_W-1:0] saturated;
 
   fdg_prefix_add #(
     .WIDTH (OFFSET_W + 1)
-  ) u_even_add (
+  ) u_final_add (
     .a        ({1'b0, t10_offset}),
-    .b        ((OFFSET_W + 1)'({root[ROOT_W-1:1], 1'b0})),
+    .b        ((OFFSET_W + 1)'(root)),
     .carry_in (1'b0),
-    .sum      (sum_even)
+    .sum      (sum)
   );
 
-  fdg_prefix_add #(
-    .WIDTH (OFFSET_W + 1)
-  ) u_odd_add (
-    .a        ({1'b0, t10_offset}),
-    .b        ((OFFSET_W + 1)'({root[ROOT_W-1:1], 1'b0})),
-    .carry_in (1'b1),
-    .sum      (sum_odd)
-  );
-
-  assign delay_even = (|sum_even[OFFSET_W:DELAY_W]) ? '1 : sum_even[DELAY_W-1:0];
-  assign delay_odd  = (|sum_odd[OFFSET_W:DELAY_W])  ? '1 : sum_odd[DELAY_W-1:0];
+  // Saturation is an OR rather than a select, so that synthesis does not turn
+  // it into a synchronous set and rename the register after the port.
+  assign overflow  = |sum[OFFSET_W:DELAY_W];
+  assign saturated = sum[DELAY_W-1:0] | {DELAY_W{overflow}};
 
   logic               t11_clock;
   logic [DELAY_W-1:0] t11_delay;
@@ -120,7 +119,7 @@ module fdg_lane
   );
 
   always_ff @(posedge t11_clock) begin
-    t11_delay <= root[0] ? delay_odd : delay_even;
+    t11_delay <= saturated;
   end
 
   assign delay = t11_delay;

@@ -6,7 +6,8 @@ module fdg_root_row
   import fdg_pkg::*;
 #(
   parameter int ROW    = 1,
-  parameter bit SELECT = 1'b0
+  parameter bit SELECT = 1'b0,
+  parameter bit SPARSE = 1'b0
 ) (
   input  logic [ROOT_W+1:0] remainder_in,
   input  logic [ROOT_W-1:0] quotient_in,
@@ -47,7 +48,8 @@ module fdg_root_row
 
     // Both results are formed while the sign settles, and the sign selects
     fdg_prefix_add #(
-      .WIDTH (WIDTH)
+      .WIDTH  (WIDTH),
+      .SPARSE (SPARSE)
     ) u_add (
       .a        (shifted),
       .b        (add_operand),
@@ -56,7 +58,8 @@ module fdg_root_row
     );
 
     fdg_prefix_add #(
-      .WIDTH (WIDTH)
+      .WIDTH  (WIDTH),
+      .SPARSE (SPARSE)
     ) u_subtract (
       .a        (shifted),
       .b        (subtract_operand),
@@ -68,7 +71,8 @@ module fdg_root_row
   end else begin : g_steer
     // The sign steers the operand of a single adder
     fdg_prefix_add #(
-      .WIDTH (WIDTH)
+      .WIDTH  (WIDTH),
+      .SPARSE (SPARSE)
     ) u_add (
       .a        (shifted),
       .b        (subtract ? subtract_operand : add_operand),

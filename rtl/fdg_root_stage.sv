@@ -5,9 +5,10 @@
 module fdg_root_stage
   import fdg_pkg::*;
 #(
-  parameter int FIRST  = 1,
-  parameter int ROWS   = 1,
-  parameter bit SELECT = 1'b0
+  parameter int FIRST    = 1,
+  parameter int ROWS     = 1,
+  parameter int SELECTED = 0,
+  parameter bit SPARSE   = 1'b0
 ) (
   input  logic [ROOT_W+1:0] remainder_in,
   input  logic [ROOT_W-1:0] quotient_in,
@@ -22,11 +23,13 @@ module fdg_root_stage
   assign remainder[0] = remainder_in;
   assign quotient[0]  = quotient_in;
 
-  // Radicand pairs from the top down, one a row
+  // Radicand pairs from the top down, one a row. The first SELECTED rows are
+  // built in select style.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     fdg_root_row #(
       .ROW    (FIRST + row),
-      .SELECT (SELECT)
+      .SELECT (row < SELECTED),
+      .SPARSE (SPARSE)
     ) u_row (
       .remainder_in  (remainder[row]),
       .quotient_in   (quotient[row]),
