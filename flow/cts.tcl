@@ -16,6 +16,14 @@ read_stage $build/4_place.odb
 # has its root drive all 16 of its leaf buffers, twice the fanout limit.
 # Dummy loads are left out, since the tree builder finds no master for them
 # with both corners loaded (CTS-0118).
+#
+# A hard block's clock pin carries its internal insertion delay in its
+# timing view (max_clock_tree_path). The tree builder puts such pins, the
+# SRAMs and the clock gates on a macro tree, the other registers on a
+# register tree below it, and delays the earlier branches until every
+# register, the blocks' own included, sees the clock at about the same
+# time. The block pins therefore get the clock by about that insertion
+# delay before the registers around them.
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
@@ -45,6 +53,75 @@ tee -quiet -file $tree_report         {report_clock_skew -scenes slow -digits 3}
 tee -quiet -append -file $tree_report {report_clock_skew -hold -scenes fast -digits 3}
 tee -quiet -append -file $tree_report {report_clock_latency -scenes slow -digits 3}
 tee -quiet -append -file $tree_report {report_clock_latency -scenes fast -digits 3}
+
+# ----------------------------------------------------------------------------
+# Skew at hard block edges
+# ----------------------------------------------------------------------------
+# Each block's registers see the clock at its pin arrival plus the
+# insertion delay of its slow view. The registers that launch into the
+# block and capture from it are compared with that, at the slow corner.
+proc clock_spread {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  if {![llength $arrivals]} { return [list 0 0.0 0.0 0.0] }
+  set total 0.0
+  foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+  return [list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+    [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+if {[info exists hard_blocks] && [llength $hard_blocks]} {
+  set register_clocks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+
+  set edge_report [open $reports/5_cts_edges.txt w]
+  puts $edge_report [format "%-10s %7s %8s  %-7s %5s %7s %7s %7s %8s" \
+    block pin internal side regs min mean max "mean-int"]
+  foreach master $hard_blocks {
+    set insertion ""
+    set pattern [string map [list @ $master] \
+      {cell \("?@"?\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}]
+    foreach lib $macro_libs_slow {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      if {[regexp $pattern $text -> insertion]} break
+    }
+    if {$insertion eq ""} { utl::error FLW 20 "cts: no clock insertion delay for $master in its slow view" }
+
+    foreach cell [get_cells -filter "ref_name == $master"] {
+      set name [get_full_name $cell]
+      set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+      set pin_arrival [get_property $clock_pin arrival_max_rise]
+      set internal [expr {$pin_arrival + $insertion}]
+
+      set launch {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] {
+        foreach start [get_fanin -to $pin -flat -only_cells -startpoints_only] {
+          set key [get_full_name $start]
+          if {[dict exists $register_clocks $key]} { lappend launch [dict get $register_clocks $key] }
+        }
+      }
+      set capture {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach end [get_fanout -from $pin -flat -only_cells -endpoints_only] {
+          set key [get_full_name $end]
+          if {[dict exists $register_clocks $key]} { lappend capture [dict get $register_clocks $key] }
+        }
+      }
+      foreach side {launch capture} {
+        lassign [clock_spread [lsort -unique [set $side]]] count low mean high
+        puts $edge_report [format "%-10s %7.3f %8.3f  %-7s %5d %7.3f %7.3f %7.3f %+8.3f" \
+          $name $pin_arrival $internal $side $count $low $mean $high [expr {$mean - $internal}]]
+      }
+    }
+  }
+  lassign [clock_spread [dict values $register_clocks]] count low mean high
+  puts $edge_report [format "%-10s %7s %8s  %-7s %5d %7.3f %7.3f %7.3f" all "" "" "" $count $low $mean $high]
+  close $edge_report
+}
+
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -54,7 +131,9 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Setup binds at the slow corner and hold at the fast one, and repair
 # works on both scenes at once.
+hold_scan_enables
 repair_timing -setup -repair_tns 100
+free_scan_enables
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------

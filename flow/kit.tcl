@@ -89,6 +89,20 @@ proc read_corners {} {
   foreach lib $::macro_libs_fast { read_liberty -corner fast $lib }
 }
 
+# A level that frees its scan enables in the flow (scan_enables_free) lists
+# them in scan_enables. They are held off while setup is repaired, as in
+# the functional mode that sign-off times, because the shift mode runs at
+# 25 MHz and a free enable is otherwise timed into the other clock's
+# registers through the crossing bound. Hold is repaired with them free,
+# so that the shift paths get their hold repair too.
+proc hold_scan_enables {} {
+  if {[info exists ::scan_enables]} { set_case_analysis 0 [get_ports $::scan_enables] }
+}
+
+proc free_scan_enables {} {
+  if {[info exists ::scan_enables]} { unset_case_analysis [get_ports $::scan_enables] }
+}
+
 # From the clock tree on, the port budgets in the SDC follow the mean clock
 # arrival, so the wires are estimated before the SDC is read.
 proc read_stage {odb} {

@@ -22,10 +22,28 @@ source flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# A level with long nets sets max_wire_length, so that repair buffers them
+# even where their slew stays inside the kit's limit.
+set wire_limit {}
+if {[info exists max_wire_length]} { set wire_limit [list -max_wire_length $max_wire_length] }
+
+# A level may set place_setup_margin, the slack that every path is repaired
+# to here. The tile uses it to even out its pipeline stages before routing
+# adds delay, and the top to cover the derate on its deep clock tree, which
+# the ideal clocks of this stage leave out.
+set setup_repair [list -setup -repair_tns 100]
+if {[info exists place_setup_margin]} { lappend setup_repair -setup_margin $place_setup_margin }
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design {*}$wire_limit
+hold_scan_enables
+repair_timing {*}$setup_repair
+free_scan_enables
+
+# Timing repair rebuffers nets and can leave long ones over the slew
+# limit again, so the design rules are repaired once more.
+repair_design {*}$wire_limit
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -35,7 +53,9 @@ estimate_parasitics -placement
 
 # Legalisation moves cells by a few microns and costs about 0.1 ns, so the
 # worst paths are repaired once more on legal positions.
-repair_timing -setup -repair_tns 100
+hold_scan_enables
+repair_timing {*}$setup_repair
+free_scan_enables
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -49,5 +69,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_design_area
 
+# Supply pins of the repair buffers
+global_connect
 write_db $build/4_place.odb
 write_verilog $build/4_place.v

@@ -49,10 +49,17 @@ foreach inst [$block getInsts] {
 proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 
-set chain_count 0
+# A port whose net already has loads feeds a hard block's own chain and is
+# left to it. The other ports are used in index order.
+set chain_ports {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} { incr chain_count }
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} continue
+  lappend chain_ports $port
 }
+set chain_ports [lsort -integer $chain_ports]
+set chain_count [llength $chain_ports]
 set flop_count  0
 dict for {root flops} $domains { incr flop_count [llength $flops] }
 
@@ -106,12 +113,13 @@ set list_file [open $build/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain root order
-  set port_in  [$block findBTerm "scan_in\[$index\]"]
-  set port_out [$block findBTerm "scan_out\[$index\]"]
+  set port     [lindex $chain_ports $index]
+  set port_in  [$block findBTerm "scan_in\[$port\]"]
+  set port_out [$block findBTerm "scan_out\[$port\]"]
 
   set in_net [$port_in getNet]
   if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $port_in connect $in_net
   }
   set previous $in_net
@@ -137,9 +145,9 @@ foreach chain $chains {
     }
   }
 
-  puts $list_file "chain $index $root [llength $order] flops scan_in\[$index\] to scan_out\[$index\]"
+  puts $list_file "chain $port $root [llength $order] flops scan_in\[$port\] to scan_out\[$port\]"
   foreach flop $order { puts $list_file "  [string map {\\ {}} [$flop getName]]" }
-  puts "scan_stitch: chain $index on $root, [llength $order] flops"
+  puts "scan_stitch: chain $port on $root, [llength $order] flops"
   incr index
 }
 close $list_file

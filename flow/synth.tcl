@@ -15,6 +15,15 @@ if {[file exists $design_json]} {
   set rtl_files [lsort [glob rtl/*.sv]]
 }
 
+# A hard block comes in as the black box of its timing view, so its own
+# RTL file (named after its module) stays out. Slang's black-box option
+# fails on the tile's generate blocks.
+if {[info exists hard_blocks]} {
+  foreach name $hard_blocks {
+    set rtl_files [lsearch -all -inline -not -glob $rtl_files */$name.sv]
+  }
+}
+
 # The kit Liberty is read as a library, so that the clock gate cells
 # instantiated in the RTL stay black boxes through synthesis.
 read_liberty -lib $lib_slow

@@ -5,9 +5,12 @@
 # ----------------------------------------------------------------------------
 # Views of the tile
 # ----------------------------------------------------------------------------
-# Written from the placed tile until the tile is routed. VIEW_SOURCE names
-# the tile database that they come from.
-VIEW_SOURCE  ?= 4_place.odb
+# VIEW_SOURCE names the tile database that they come from. Placement of
+# the top runs on views of the placed tile, so that it need not wait for
+# the tile's routing. Every goal past the top's placement takes the routed
+# tile's views instead, and the top is then built again from synthesis.
+ROUTED_GOALS := top top-cts top-route top-final top-views handoff signoff
+VIEW_SOURCE  ?= $(if $(filter $(ROUTED_GOALS),$(MAKECMDGOALS)),7_final.odb,4_place.odb)
 TILE_VIEWS   := build/fdg_tile/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TILE_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fdg_tile_$(corner).lib)
@@ -34,8 +37,10 @@ tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
 # ----------------------------------------------------------------------------
 $(eval $(call level_flow,fdg,top,design.json,constraints/fdg_func.sdc))
 
-# The tiles are hard blocks from synthesis on, read through their views
+# The tiles are hard blocks from synthesis on, read through their views,
+# and the final stage merges the tile's own layout
 build/fdg/stamps/synth: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
+build/fdg/stamps/final: build/fdg_tile/7_final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules
@@ -43,3 +48,82 @@ build/fdg/stamps/synth: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
 .PHONY: floorplan-check
 floorplan-check: build/fdg/4_place.odb build/fdg_tile/2_floorplan.odb
 	$(OPENROAD) scripts/floorplan_check.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+TOP_VIEWS    := build/fdg/views
+TOP_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
+TOP_LIBS     := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/fdg_$(corner).lib)
+TOP_SDCS     := $(TOP_VIEWS)/fdg_func.sdc $(TOP_VIEWS)/fdg_shift.sdc
+HANDOFF      := build/handoff
+
+build/fdg/stamps/views: build/fdg/7_final.odb flow/views.tcl flow/fdg/settings.tcl \
+    constraints/fdg_func.sdc $(TILE_LIBS) $(SHARED) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/fdg_%.lib: build/fdg/stamps/views
+	$(fdg_ENV) VIEW_SOURCE=7_final.odb VIEW_CORNER=$* \
+	  $(OPENROAD) -log build/fdg/logs/views_$*.log flow/views.tcl
+
+$(TOP_VIEWS)/fdg.lef: $(TOP_VIEWS)/fdg_slow_1p08V_125C.lib
+	@test -f $@
+
+build/fdg/stamps/sdc: build/fdg/7_final.odb flow/sdc.tcl flow/fdg/settings.tcl \
+    constraints/fdg_func.sdc constraints/fdg_shift.sdc $(SHARED) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/fdg_%.sdc: build/fdg/stamps/sdc
+	$(fdg_ENV) MODE=$* $(OPENROAD) -log build/fdg/logs/sdc_$*.log flow/sdc.tcl
+
+.PHONY: top-views handoff
+top-views: $(TOP_LIBS) $(TOP_VIEWS)/fdg.lef $(TOP_SDCS)
+
+# The top's netlist and parasitics hold the tiles as instances, so the
+# tile's own netlist and parasitics go with them.
+handoff: top-views build/fdg/7_final.gds build/fdg_tile/7_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp build/fdg/7_final.gds $(HANDOFF)/fdg.gds
+	cp $(TOP_VIEWS)/fdg.lef $(TOP_LIBS) $(TOP_SDCS) $(HANDOFF)/
+	cp build/fdg/7_final.v $(HANDOFF)/fdg.v
+	cp build/fdg_tile/7_final.v $(HANDOFF)/fdg_tile.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp build/fdg/7_final_$$corner.spef $(HANDOFF)/fdg_$$corner.spef; \
+	  cp build/fdg_tile/7_final_$$corner.spef $(HANDOFF)/fdg_tile_$$corner.spef; \
+	done
+	@ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS, then the sign-off command runs on the tile
+# and on the top, which needs the tile's report, and then the project's
+# own checks. Every step runs, and the target fails at the end if any
+# step failed.
+SIGNOFF_JOBS ?= $(THREADS)
+TILE_ENV     := LEVEL=fdg_tile BUILD=build/fdg_tile THREADS=$(THREADS)
+TOP_ENV      := LEVEL=fdg BUILD=build/fdg THREADS=$(THREADS)
+
+.PHONY: signoff
+signoff: tile-final top-final handoff
+	@failed=""; \
+	step() { name=$$1; shift; echo "=== $$name: $$*"; "$$@" || failed="$$failed $$name"; }; \
+	step tile_signoff signoff run signoff/fdg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdg_tile; \
+	step top_signoff  signoff run signoff/fdg.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdg; \
+	step latency      python3 scripts/latency.py; \
+	step tile_scan    python3 scripts/scan_shift.py --level fdg_tile --netlist build/fdg_tile/7_final.v; \
+	step top_scan     python3 scripts/scan_shift.py --level fdg --netlist build/fdg/7_final.v \
+	                    --tile-netlist build/fdg_tile/7_final.v; \
+	step tile_reset   python3 scripts/reset_x.py --level fdg_tile --netlist build/fdg_tile/7_final.v; \
+	step top_reset    python3 scripts/reset_x.py --level fdg --netlist build/fdg/7_final.v \
+	                    --tile-netlist build/fdg_tile/7_final.v; \
+	step placed_balance env $(TILE_ENV) STAGE_DB=build/fdg_tile/4_place.odb $(OPENROAD) scripts/stage_balance.tcl; \
+	step routed_balance env $(TILE_ENV) STAGE_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/stage_balance.tcl; \
+	step tile_fanout  env $(TILE_ENV) FANOUT_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/fanout_check.tcl; \
+	step top_fanout   env $(TOP_ENV) FANOUT_DB=build/fdg/7_final.odb $(OPENROAD) scripts/fanout_check.tcl; \
+	step floorplan    env TOP_DB=build/fdg/7_final.odb $(OPENROAD) scripts/floorplan_check.tcl; \
+	step flat_timing  sta -no_init -no_splash -exit scripts/flat_timing.tcl; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+

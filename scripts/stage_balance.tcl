@@ -18,7 +18,14 @@ read_db $database
 read_corners
 read_sdc $mode_sdc
 source flow/rc.tcl
-estimate_parasitics -placement
+
+# A routed tile is judged on its extracted parasitics, a placed one on
+# estimates from placement
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef -corner slow $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The limit is a tenth of the core clock period unless one is given
 set period [get_property [get_clocks clk_core] period]
@@ -68,7 +75,8 @@ foreach row $rows {
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-puts [format "stage balance of %s, %s, slow corner, limit %.3f ns" $database [file tail $mode_sdc] $limit]
+set parasitics [expr {[info exists ::env(STAGE_SPEF)] ? "extracted parasitics" : "placement estimates"}]
+puts [format "stage balance of %s, %s, slow corner, %s, limit %.3f ns" $database [file tail $mode_sdc] $parasitics $limit]
 puts [format "%-6s %6s %9s %8s %8s  %s" stage regs "arrival" slack "gap" "worst path"]
 set failed 0
 foreach row $rows {

@@ -13,6 +13,7 @@ set hard_blocks       {fdg_tile}
 # The flow times the shift paths together with the functional ones, so the
 # mode file leaves both scan enables free when this is set.
 set scan_enables_free 1
+set scan_enables      {scan_en test_mode}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -31,6 +32,11 @@ lappend macro_libs_slow $tile_views/fdg_tile_slow_1p08V_125C.lib
 lappend macro_libs_fast $sram_views/lib/${bank_master}_fast_1p32V_m55C.lib
 lappend macro_libs_fast $sram_views/lib/${geom_master}_fast_1p32V_m55C.lib
 lappend macro_libs_fast $tile_views/fdg_tile_fast_1p32V_m40C.lib
+
+# Layouts merged into the top's stream
+lappend macro_gds       $sram_views/gds/$bank_master.gds
+lappend macro_gds       $sram_views/gds/$geom_master.gds
+lappend block_gds       build/fdg_tile/7_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -107,3 +113,15 @@ set tie_separation    2.0
 # limit, so repair would leave them unbuffered. A wire limit makes repair
 # buffer them, which took the placed read return path from -1.94 to -0.11 ns.
 set max_wire_length   500
+
+# The top's registers see the clock about 4.5 ns after the port at the slow
+# corner, most of it on branches that launch and capture do not share, and
+# the 5% derate on those branches cost the placed top up to 0.6 ns once
+# the tree was built. Placement therefore repairs to this slack.
+set place_setup_margin 0.40
+
+# The tiles take 40% of the rows and leave Metal2 and Metal3 to the top's
+# own cells, so both are derated less than in the tile. With 0.65 and 0.5
+# the placed top overflowed 15,000 global routing cells, and with 0.3 it
+# overflowed under 100.
+set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
