@@ -48,6 +48,8 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the design is fully synchronous and scan needs no test-mode control; the port is kept for the chip's test controller"
 
-# Power
+# Power over the steady stream of the workload run, not its table loading
 [power]
 workload = "test=workload"
+from_ns  = "stream_start_ns"
+to_ns    = "stream_end_ns"

@@ -49,3 +49,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 top      = "fdg_tile_tb"
 files    = ["model/fdg_model.sv", "tb/fdg_tb_pkg.sv", "tb/fdg_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Power over the steady stream of the workload run, not its table loading
+[power]
+workload = "test=workload"
+from_ns  = "stream_start_ns"
+to_ns    = "stream_end_ns"

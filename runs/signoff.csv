@@ -1,0 +1,16 @@
+name,figure,value
+fdg_tile,bench_delays_per_cycle,8
+fdg_tile,bench_stream_end_ns,33929.3
+fdg_tile,bench_stream_start_ns,31651.6
+fdg_tile,cell_area_um2,246738
+fdg_tile,core_area_um2,372788
+fdg_tile,die_area_um2,383606
+fdg_tile,excepted_endpoints,0
+fdg_tile,exceptions,3
+fdg_tile,hold_slack_ns,0.057689
+fdg_tile,period_ns,7.14
+fdg_tile,power_mw,32.4209
+fdg_tile,setup_slack_ns,0.744703
+fdg_tile,synth_cells,13714
+fdg_tile,timed_endpoints,6546
+fdg_tile,wire_length_um,489996
