@@ -436,61 +436,101 @@ given in the interface document, section 5.3.
 
 Every flip-flop is replaced by its scan twin after the floorplan and stitched
 by placement after global placement. Chains hold at most 250 flops, lie inside
-one clock domain and one level, and need no lockup latch. Each tile has
-``TILE_CHAINS`` = 10 chains on its own ports, wired at the top to their own
-top-level port pairs, and the top has ``TOP_CHAINS`` = 14 chains of its own,
-54 pairs in all. The chain counts follow the estimated flop counts and are
-corrected from the first synthesis.
+one clock domain and one level, and need no lockup latch. No chain ends on a
+synchroniser's first stage. Each tile has ``TILE_CHAINS`` = 10 chains on its
+own ports, wired at the top to their own top-level port pairs, and the top has
+``TOP_CHAINS`` = 14 chains of its own, 54 pairs in all. With 1,592 flops a
+tile's chains hold 159 or 160 flops. The top's 3,145 flops after synthesis,
+and the register copies that placement adds (section 8.3), fill 14 chains of
+at most about 240.
 
 Clock gating is written into the RTL through ``fdg_clock_gate``
 (sg13g2_slgcp_1), one gate for each pipeline stage and each register group
-with an enable. The gate's SCE is ``scan_en``, so that shift clocks every flop.
+with an enable: 33 gates in a tile and 57 at the top. The gate's SCE is
+``scan_en``, so that shift clocks every flop. ``test_mode`` drives no logic.
+The design has no asynchronous reset to bypass, and every register is
+reached by scan, so the port is kept only for the chip's test controller.
 
 7 Power grid
 ============
 
 Metal1 and Metal5 are both horizontal in this PDK, so a Metal5 strap reaches
-only the rail under it. The tile joins its Metal1 rails to narrow Metal4 straps
-at a wide pitch, and those to Metal5 straps, which are the tile's supply pins.
+only the rail under it. The tile's Metal1 rails (0.44 um) are joined by
+Metal4 straps 1.2 um wide every 90 um, and those by Metal5 straps 2 um wide
+every 36 um, which are the tile's supply pins. At 48 mW, each via stack
+feeds 90 um of rail, and the estimate of rail, strap and via drops is about
+3 mV against the tile's share of 16 mV (1.5% of 1.08 V). Closer straps
+would save under 1 mV, so the straps stay narrow and leave 97% of Metal4 to
+signals. The sign-off analysis of the routed tile, at 32.4 mW over the
+workload's stream, found 2.9 mV (0.24%).
+
 The top has the same structure in its own areas, TopMetal1 straps across the
 die, Metal5 stripes across each SRAM's Metal4 supply pins, and TopMetal1
 connections to the tiles' Metal5 straps. TopMetal2 is left to the chip. The
 specification's 3% static drop per rail is shared as 1.5% in the tile and 1.5%
-at the top.
+at the top, since the two drops add.
 
 8 Floorplan
 ===========
 
-The floorplan follows the data flow from the commands and memories in the
-south to the delay stream in the north. The outline is fixed at RTL freeze from
-measured areas. The bands from north to south are the following.
+8.1 Outline
+-----------
 
-.. list-table:: Bands (plan estimates)
+The floorplan follows the data flow from the commands and memories in the
+south to the delay stream in the north. The outline, fixed at RTL freeze, is
+4,252.32 x 1,065.96 um (4.53 mm2, 4.0:1). The width is set by the five macro
+columns (5 x 784.48 um with four gaps of 60 um and 40 um at each end), the
+height by the bands below.
+
+.. list-table:: Bands from north to south
    :header-rows: 1
 
    * - Band
      - Height (um)
      - Content
    * - North strip
-     - 40
+     - 41.6
      - Collector flops, 166 ``dly_*`` pins, each tile's 40 delay pins above it
    * - Tile row
-     - 490
-     - ``u_tile0`` (west) to ``u_tile3``, channels of 20 um
+     - 427.14 plus halos
+     - ``u_tile0`` (west) to ``u_tile3``, channels of 20.16 um
    * - Logic band
-     - 230
+     - 325.08
      - Lane select and broadcast drivers under each tile, sequencer, transmit distance unit, register port at the west end
    * - Macro double row
-     - 205
+     - 186.82 with halos of 11.34
      - Five columns of two macros back to back, row A in R0 facing south, row B in MX facing north
    * - South channel
-     - 40
+     - 37.8
      - Row A's capture and address flops, 34 ``cmd_*`` pins in the middle
 
 From west to east the macro columns are ``u_rxgeom`` under bank 1, bank 0
 under bank 3, bank 2 under bank 5, bank 4 under bank 7, and bank 6 under
-``u_txgeom``. Tiles route signals on Metal1 to Metal4 with their grid on
-Metal5. The top routes signals up to Metal5 and never over a tile.
+``u_txgeom``. The plan's logic band of 230 um overflowed global routing on
+15,000 routing cells, because about 600 wires run its length (eight 56-bit
+bank buses, the broadcast and the write data), so it takes the 325 um that
+the 4:1 outline leaves.
+
+8.2 Tile
+--------
+
+The tile's core is sized at the floorplan for its cells after scan at 58%
+utilisation (the specification's figure), with an aspect of 2.1:1 along the
+block's long axis. The routed tile measures 898.08 x 427.14 um. Placement,
+the clock tree and timing repair bring the cells to 66.2% of the core.
+Inputs are on the tile's south edge and outputs on its north edge, on
+Metal2. Tiles route signals on Metal1 to Metal4 with their grid on Metal5.
+The top routes signals up to Metal5 and never over a tile.
+
+8.3 Fanout
+----------
+
+No datapath or broadcast register drives more than 20 loads after
+placement. The flow copies every register with more than 16 loads (counted
+through buffers and inverters) after global placement and places each copy
+at the centre of its share of the loads. In the tile this splits the root
+row signs. At the top it splits the crossbar rotation (879 loads before),
+the register port's address and the focus steps.
 
 9 Timing budgets
 ================
@@ -527,5 +567,34 @@ strip, so the tile is given 3.5 ns of each period at its ports.
 =========
 
 The plan estimates 15,500 cells for each tile and 16,000 for the top's own
-logic, 78,000 placed in all. The measured counts of the first synthesis and
-the choice of ``LANES`` are recorded here once they are known.
+logic, 78,000 in all. The counts below come from the synthesis of the RTL at
+its freeze (the tile's by ``make tile``, the top's with the tiles as black
+boxes). Placement adds the clock trees, timing repair and tie cells.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - Level
+     - Synthesised
+     - Without mapping buffers
+     - Flops
+     - Placed and routed
+   * - Tile
+     - 13,714
+     - 13,102
+     - 1,583
+     - 16,509
+   * - Top, own cells
+     - 16,572
+     - 15,413
+     - 3,145
+     - about 30,000
+   * - Block, four tiles and the top
+     - 71,428
+     - 67,821
+     - 9,477
+     - about 96,000
+
+``LANES`` = 2 comes nearest the plan (71,428 against 78,000). With one lane a
+tile would hold about half the cells and the top would lose half its banks
+and crossbar, about 45,000 cells in all.
