@@ -34,12 +34,39 @@ if {![file exists $sdc]} {
 } else {
   read_sdc $sdc
   sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
-    -no_output_delay -loops -generated_clocks
+  check_setup -verbose -no_clock -no_output_delay -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
   set first [lindex [split $text "\n"] 0]
   gate constraints/$mode [expr {$text eq ""}] \
     [expr {$text eq "" ? "check_setup clean" : "check_setup: $first"}]
+
+  # The level's asynchronous inputs have no input delay, since the SDC
+  # bounds them by set_max_delay, and so neither have the synchroniser
+  # stages that they alone feed. Every other input and endpoint must.
+  set allowed [expr {[info exists asynchronous_inputs] ? $asynchronous_inputs : {}}]
+  foreach {item option} {inputs -no_input_delay endpoints -unconstrained_endpoints} {
+    sta::redirect_string_begin
+    check_setup -verbose $option
+    set listed [lrange [split [string trim [sta::redirect_string_end]] "\n"] 1 end]
+    set missing {}
+    foreach line $listed {
+      set name [string trim $line]
+      if {$name eq ""} continue
+      if {$item eq "inputs"} {
+        set sources [list $name]
+      } else {
+        set sources {}
+        foreach start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+          lappend sources [get_full_name $start]
+        }
+      }
+      foreach source $sources {
+        if {[lsearch -exact $allowed $source] < 0} { lappend missing $name; break }
+      }
+    }
+    gate $item/$mode [expr {![llength $missing]}] \
+      [expr {[llength $missing] ? "unconstrained: [lrange $missing 0 4]" : "constrained, asynchronous inputs aside"}]
+  }
 }
 
 # ----------------------------------------------------------------------------

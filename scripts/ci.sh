@@ -15,6 +15,7 @@ step() {
   local name=$1
   shift
   echo "=== $name: $*"
+  rm -rf "$out/signoff_$name"
   if "$@" >"$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "--- $name: PASS"
@@ -28,18 +29,18 @@ step() {
 
 # Function: lock, design rules, testbench, coverage and mutants at both levels
 checks=lock,design,bench,coverage,mutants
-step tile_function signoff run signoff/fdg_tile.toml --only $checks -j 4 --out "$out/fdg_tile"
-step top_function  signoff run signoff/fdg.toml --only $checks -j 4 --out "$out/fdg"
+step tile_function signoff run signoff/fdg_tile.toml --only $checks -j 4 --out "$out/signoff_tile_function"
+step top_function  signoff run signoff/fdg.toml --only $checks -j 4 --out "$out/signoff_top_function"
 
 # Tile, the main partition, through placement, gated on constraints and supplies
 step tile_flow  make tile-place
 step tile_gate  scripts/flow_gate.sh fdg_tile
-step tile_early signoff run signoff/fdg_tile.toml --early build/fdg_tile/4_place.odb -j 4 --out "$out/fdg_tile.early"
+step tile_early signoff run signoff/fdg_tile.toml --early build/fdg_tile/4_place.odb -j 4 --out "$out/signoff_tile_early"
 
 # Top through placement on the placed tile's views
 step top_flow  make top-place
 step top_gate  scripts/flow_gate.sh fdg
-step top_early signoff run signoff/fdg.toml --early build/fdg/4_place.odb -j 4 --out "$out/fdg.early"
+step top_early signoff run signoff/fdg.toml --early build/fdg/4_place.odb -j 4 --out "$out/signoff_top_early"
 
 # Floorplan, scan and fanout rules on the placed levels
 step floorplan make floorplan-check

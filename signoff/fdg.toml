@@ -53,3 +53,47 @@ reason = "the design is fully synchronous and scan needs no test-mode control; t
 workload = "test=workload"
 from_ns  = "stream_start_ns"
 to_ns    = "stream_end_ns"
+
+# Ports that the specification gives no budget: drivers and loads as the
+# SDC states them, and the functional budgets held in scan shift as well
+[[timing.port]]
+name   = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name     = "test_mode"
+input_ns = [0.0, 1.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "dly_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.86]
+load_ff   = 10
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20

@@ -10,6 +10,9 @@ set design_json       design.json
 set flow_sdc          constraints/fdg_func.sdc
 set hard_blocks       {fdg_tile}
 
+# Inputs that the SDC bounds by set_max_delay instead of an input delay
+set asynchronous_inputs {rst_core_n rst_cfg_n}
+
 # The flow times the shift paths together with the functional ones, so the
 # mode file leaves both scan enables free when this is set.
 set scan_enables_free 1
