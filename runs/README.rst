@@ -1,0 +1,100 @@
+====
+Runs
+====
+
+Each row is a run that reached the stage named, on the commit given, at the
+slow corner in mode func for setup and the fast corner for hold. Figures
+from the flow's own reports are marked "flow", those of the sign-off command
+"sign-off". The records beside this file give the reports and the decisions.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01a
+     - tile
+     - 8ad7f1e
+     - placement
+     - -0.72
+     - not kept
+     - not repaired
+     - not run
+     - not run
+     - 208,000
+     - 01
+   * - 01c
+     - tile
+     - 8ad7f1e
+     - placement
+     - +0.669
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - 233,063
+     - 01
+   * - 02
+     - tile
+     - c911d0b
+     - placement
+     - +0.72
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - 224,185
+     - 02
+   * - 03a
+     - top
+     - 2231a84
+     - global route trial
+     - not timed
+     - not timed
+     - not timed
+     - 15,379
+     - not run
+     - not kept
+     - 03
+   * - 03c
+     - top
+     - 2231a84
+     - placement
+     - +0.018
+     - 0
+     - -0.49 (before the tree)
+     - 95
+     - not run
+     - 2,637,191 with macros
+     - 03
+   * - 04
+     - both
+     - 8ad7f1e, 2231a84
+     - placement with clones
+     - +0.663, +0.012
+     - 0, 0
+     - +0.054, -0.210
+     - not run
+     - not run
+     - 233,510, 2,578,245
+     - 04
+   * - 05
+     - tile
+     - d26b1c7
+     - sign-off
+     - +0.745 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 246,738
+     - 05
