@@ -24,6 +24,46 @@ read_stage $build/4_place.odb
 # register, the blocks' own included, sees the clock at about the same
 # time. The block pins therefore get the clock by about that insertion
 # delay before the registers around them.
+#
+# Macros listed in cts_detached_masters (the SRAMs) are taken off the clock
+# before the tree is built. On the macro tree they would share nets with
+# the macro behind them, and at the top such a net runs across both macros
+# of a column. Afterwards each gets a buffer of its own beside its clock
+# pin, a twin of the nearest leaf buffer on the pin's side of the macro and
+# fed from the same net, so that it sees the clock as that leaf's
+# registers do.
+set block    [ord::get_db_block]
+set detached {}
+if {[info exists cts_detached_masters]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $cts_detached_masters} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      if {![sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# The net that a clock net is buffered from, through buffers only
+proc buffered_from {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $net }
+    set cell [get_cells [[$driver getInst] getName]]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} { return $net }
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    set net [[sta::sta_to_db_pin $input] getNet]
+  }
+}
+
+set tree_options {}
+if {[info exists cts_ndr]} { lappend tree_options -apply_ndr $cts_ndr }
+
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
@@ -33,7 +73,75 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -branching_point_buffers_distance $cts_branch_distance \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
+
+# Leaf buffers of the tree: tree buffers whose nets reach only register
+# clock pins, with the net that feeds each
+set leaves {}
+set feed_loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set leaf   1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] in $cts_buffers} {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} continue
+  set buffer [$driver getInst]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+  }
+  set loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  lappend leaves [list $buffer $feed]
+  dict set feed_loads $feed $loads
+}
+
+set twins 0
+foreach item $detached {
+  lassign $item iterm source
+  set pin   [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set below [expr {[$pin yMin] < ([$macro yMin] + [$macro yMax]) / 2}]
+  set best  {}
+  foreach entry $leaves {
+    lassign $entry buffer feed
+    if {[dict get $feed_loads $feed] >= $cts_cluster_size || [buffered_from $feed] ne $source} continue
+
+    # Only a leaf on the macro's pin side, so that no wire crosses the macro
+    set box [$buffer getBBox]
+    if {$below ? [$box yMax] > [$macro yMin] : [$box yMin] < [$macro yMax]} continue
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $entry $distance] }
+  }
+  if {$best eq ""} { utl::error FLW 21 "cts: no leaf buffer for [[$iterm getInst] getName]" }
+  lassign [lindex $best 0] buffer feed
+
+  set master [$buffer getMaster]
+  set twin   [odb::dbInst_create $block $master "clkbuf_macro_$twins"]
+  set net    [odb::dbNet_create $block "clknet_macro_$twins"]
+  $net setSigType CLOCK
+  $twin setLocation [expr {[$pin xMin] - [$master getWidth] / 2}] \
+    [expr {$below ? [$macro yMin] - [$master getHeight] : [$macro yMax]}]
+  $twin setPlacementStatus PLACED
+  foreach terminal [$twin getITerms] {
+    if {[$terminal getSigType] in {POWER GROUND}} continue
+    if {[$terminal isInputSignal]} { $terminal connect $feed } else { $terminal connect $net }
+  }
+  $iterm connect $net
+  dict incr feed_loads $feed
+  puts [format "cts: %s from a twin of %s, %.1f um away" [[$iterm getInst] getName] [$buffer getName] \
+    [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+  incr twins
+}
+global_connect
 
 detailed_placement
 estimate_parasitics -placement

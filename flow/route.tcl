@@ -11,6 +11,11 @@ read_stage $build/5_cts.odb
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Level steps ahead of routing
+# ----------------------------------------------------------------------------
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
+
+# ----------------------------------------------------------------------------
 # Diodes at hard block edges
 # ----------------------------------------------------------------------------
 # A hard block's abstract has no antenna data, so check_antennas sees
@@ -49,6 +54,7 @@ if {[info exists hard_blocks] && [llength $hard_blocks]} {
   global_connect
   detailed_placement
   check_placement -verbose
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
@@ -71,20 +77,27 @@ report_worst_slack -min
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 # Each round moves cells, and only the nets that legalisation touched are
-# routed again.
+# routed again. Where that leaves overflow, every net is routed afresh, and
+# a design that still overflows stops there.
+proc route_touched_nets {} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    utl::warn FLW 41 "route: $message after repair, every net is routed again"
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $::reports/6_route_congestion.rpt
+  }
+}
+
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+route_touched_nets
 
 estimate_parasitics -global_routing
 hold_scan_enables
 repair_timing -setup -repair_tns 100
 free_scan_enables
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+route_touched_nets
 
 # The report and the floor below hold the scan enables off, as setup is
 # repaired.

@@ -119,7 +119,8 @@ signoff: tile-final top-final handoff
 	step top_reset    python3 scripts/reset_x.py --level fdg --netlist build/fdg/7_final.v \
 	                    --tile-netlist build/fdg_tile/7_final.v; \
 	step placed_balance env $(TILE_ENV) STAGE_DB=build/fdg_tile/4_place.odb $(OPENROAD) scripts/stage_balance.tcl; \
-	step routed_balance env $(TILE_ENV) STAGE_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/stage_balance.tcl; \
+	step routed_balance env $(TILE_ENV) STAGE_DB=build/fdg_tile/7_final.odb \
+	                    STAGE_SPEF=build/fdg_tile/7_final_slow_1p08V_125C.spef $(OPENROAD) scripts/stage_balance.tcl; \
 	step tile_fanout  env $(TILE_ENV) FANOUT_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/fanout_check.tcl; \
 	step top_fanout   env $(TOP_ENV) FANOUT_DB=build/fdg/7_final.odb $(OPENROAD) scripts/fanout_check.tcl; \
 	step floorplan    env TOP_DB=build/fdg/7_final.odb $(OPENROAD) scripts/floorplan_check.tcl; \

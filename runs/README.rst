@@ -98,3 +98,14 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0
      - 246,738
      - 05
+   * - 06
+     - top
+     - 25f8f13
+     - clock tree, global route
+     - +0.018 after the tree
+     - 0
+     - +0.030 after the tree
+     - 0
+     - not run
+     - 2,627,468 with macros
+     - 06

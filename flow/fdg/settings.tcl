@@ -50,17 +50,26 @@ set abc_load_ff       6
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Width. Five macro columns of 784.48 um with four 60 um gaps make 4,162.40
-# um, and 40 um at each end gives row A a channel on its outer side too, so
-# the core is 4,242.72 um (8,839 sites). The tile row (4 x 926.88 um tiles
-# with channels of 20.16 um, 3,768.00 um) is narrower and is centred, which
-# leaves about 237 um of top logic at each end of the row.
+# Width. Five macro columns of 784.48 um with four 70 um gaps make 4,202.40
+# um, and 20 um at each end gives row A a way out on its outer side too, so
+# the core is 4,242.72 um (8,839 sites). The tile row (4 x 898.08 um tiles
+# with channels of 20.16 um, 3,652.80 um) is narrower and is centred, which
+# leaves about 295 um of top logic at each end of the row.
 #
-# Height, in rows of 3.78 um from the south: channel 10, halo 3, macro
+# Height, in rows of 3.78 um from the south: channel 14, halo 3, macro
 # double row 50 (186.82 um at the end columns) and halo 3, logic band 86
-# (325.08 um), tile row 117 (the tile's 442.26 um die), north strip 11.
+# (325.08 um), tile row 113 (the tile's 427.14 um die), north strip 11.
 # That is 280 rows or 1,058.40 um, and with the core margins the die is
-# 4,252.32 x 1,065.96 um (4.0:1).
+# 4,252.32 x 1,065.96 um (4.0:1). The outline was set for the tile's first
+# die of 442.26 um, and the 15 um that the rebalanced tile gave back went
+# to the south channel.
+#
+# Macro row crossings. Metal2 to Metal4 are closed over the SRAMs, so the
+# 780 nets between the south channel and the logic band (row A's read data,
+# write data, addresses and clocks) all pass the gaps and the row's ends,
+# about 1,000 upright tracks after derating. With 60 um gaps, 40 um ends
+# and a 10-row channel, the routed tree overflowed about 1,100 global
+# routing cells, nearly all of them over the macros beside the gaps.
 #
 # Logic band. About 600 wires run its length: eight 56-bit bank buses to
 # the lane selects under every tile, the broadcast and the write data. At
@@ -79,14 +88,14 @@ set core_margin_x     4.80
 set core_margin_y     3.78
 
 # Bands, in rows from the south edge of the core
-set south_rows        10
+set south_rows        14
 set macro_halo_rows   3
 set logic_rows        86
 set north_rows        11
 
 # Macro columns and tiles
-set column_gap        60.00
-set column_end        40.00
+set column_gap        70.00
+set column_end        20.00
 set macro_halo        10.00
 set macro_side_halo   2.00
 set tile_channel      20.00
@@ -103,6 +112,18 @@ set command_pin_pitch 3.84
 # ----------------------------------------------------------------------------
 set scan_chain_limit  250
 set scan_sync_first   {*.meta*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder's default doubles the spacing of the upper half of the
+# tree. At the top those nets meet the signals that funnel through the
+# gaps between the macro columns, and global routing of the clock nets
+# then overflowed there and dropped the rule one net per 50 iterations.
+set cts_ndr           none
+
+# The SRAMs are clocked from the register tree's leaves beside them
+set cts_detached_masters [list $bank_master $geom_master]
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -123,8 +144,13 @@ set max_wire_length   500
 # the tree was built. Placement therefore repairs to this slack.
 set place_setup_margin 0.40
 
-# The tiles take 40% of the rows and leave Metal2 and Metal3 to the top's
-# own cells, so both are derated less than in the tile. With 0.65 and 0.5
-# the placed top overflowed 15,000 global routing cells, and with 0.3 it
-# overflowed under 100.
-set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+# The top's cells fill a fifth of its rows, so the layers are derated far
+# less than in the tile, and least on the upright layers that carry the
+# macro row crossings. With 0.65 and 0.5 on Metal2 and Metal3 the placed
+# top overflowed 15,000 global routing cells.
+set route_adjustments {Metal2 0.15 Metal3 0.20 Metal4 0.05 Metal5 0.10}
+
+# Global route estimates read the bank address paths about 0.35 ns worse
+# than after the tree (-0.33 against +0.02 ns), where the tile lost about
+# 0.4 ns to them against extraction, so the top routes down to -0.40 ns.
+set route_setup_floor -0.40

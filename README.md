@@ -20,7 +20,7 @@ commands and reports behind each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup slack +0.745 ns, hold +0.058 ns (sign-off). Top: placed WNS -0.007 ns (flow), not yet routed | Run 05 (d26b1c7); top flow of 09:29 on f3eb915 |
+| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup slack +0.745 ns, hold +0.058 ns (sign-off). Top: after its clock tree WNS +0.018 ns, hold +0.030 ns (flow, mode func); global route without overflow; not detail-routed | Run 05 (d26b1c7), run 06 |
 | Throughput | 8 delays per cycle | 8.00 over 10 frames of the workload | Testbench, `bench_delays_per_cycle` |
 | Tile latency | Constant, equal in every tile, at most 13 cycles | 11 in every tile | `scripts/latency.py` |
 | Element read to delay out | Constant, at most 20 cycles | 14 | `scripts/latency.py` |
@@ -41,8 +41,9 @@ commands and reports behind each.
 The distance tile signs off: `signoff run signoff/fdg_tile.toml` gives
 SIGNOFF PASS on the routed tile of commit d26b1c7 (run 05), and its stage
 balance, latency, scan shift and reset checks pass. The top level is placed
-on its designed floorplan and meets timing there, and its clock tree is
-built, but it is not yet routed, so the block as a whole is not signed off.
+on its designed floorplan, its clock tree is built and meets timing in mode
+func (+0.018 ns, hold +0.030 ns), and it routes globally without overflow,
+but it is not yet detail-routed, so the block as a whole is not signed off.
 
 Closed:
 
@@ -56,8 +57,10 @@ Closed:
 Open:
 
 - Top level: detailed routing, GDS, its sign-off run and the flat timing of
-  the two levels together. Global routing of the top still overflows and
-  reads large negative slack on global-route parasitics.
+  the two levels together (run 06 records how far it got). The flow's own
+  repair times the shift paths at the functional period, because it leaves
+  the scan enables free, and reads -2.6 ns there that the sign-off modes do
+  not see; a flow SDC that times shift at 40 ns is the next step.
 - The hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC)
   follow from the routed top.
 - RTL freeze waits for the routed top. The outline above is the measured one.
