@@ -9,7 +9,11 @@ tables), eight delays in every cycle for up to four interleaved lines. The
 block holds ten SRAM macros and four hardened distance tiles of two lanes
 under one top.
 
-![Routed distance tile](runs/fdg_tile.png)
+![Top level after its clock tree: four tiles in the north row, ten SRAM macros in the south row](runs/fdg_cts.png)
+
+The picture is the top's database after its clock tree (run 06), drawn from
+its LEF views by `scripts/layout_png.py`. The routed tile is in
+`runs/fdg_tile.png`.
 
 ## Targets and results
 
