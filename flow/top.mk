@@ -128,3 +128,6 @@ signoff: tile-final top-final handoff
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+
+# A plain make rebuilds the top as well as the tile
+all: top
