@@ -18,9 +18,10 @@ its LEF views by `scripts/layout_png.py`. The routed tile is in
 ## Targets and results
 
 Each figure names its source. Run 05 is the routed tile of commit d26b1c7
-(RTL of c911d0b); the own checks and CI figures are from commit f3eb915 and
-the builds of the same sources. The run records in `runs/` give the
-commands and reports behind each.
+(RTL of c911d0b), run 06 the top's clock tree and global route on the same
+RTL. The own checks ran on those builds, and CI passed 11 of 11 steps on a
+clean clone of commit 9eeaa20. The run records in `runs/` give the commands
+and reports behind each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
