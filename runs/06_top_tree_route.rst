@@ -54,5 +54,25 @@ and its ends. Overflow fell with the gap and the derating:
 
 An antenna diode (sg13g2_antennanp) stands beside each of the 1,906 tile
 input pins before global routing, since the tile's abstract carries no
-antenna data. Detailed routing, the final stage, the top's GDS and its
-sign-off run were not reached.
+antenna data.
+
+Trial route. A last run from the floorplan (10:42 to 11:18) routed the top
+in detail with 0 router violations and wrote a GDS, with route-stage
+design-repair margins that were still being changed and are not in this
+commit, so it is a trial and not a reproducible result. Its extracted
+timing in mode func::
+
+  7_final, fdg_func.sdc
+  setup WNS, slow       -2.787 ns   TNS  -127.593 ns
+  hold WNS, fast        -0.176 ns   TNS    -4.342 ns
+  cells                  32686
+  utilisation             58.9 %
+
+The worst paths run from the register port's access address at the west
+end (``u_regs.access_addr``) to the address and write flops inside the
+bank wrappers across the die, a 9.3 ns data path with 4.1 ns of clock
+insertion at both ends. That is a single-cycle path in the RTL, although
+the address is loaded a cycle before it is used. The fix is in the RTL: a
+register stage for the port's table request near the banks, which the
+eight cycles allowed for an access leave room for. The top's sign-off run
+was not started.

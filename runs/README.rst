@@ -109,3 +109,14 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - not run
      - 2,627,468 with macros
      - 06
+   * - 06b
+     - top
+     - 25f8f13
+     - detailed route (trial)
+     - -2.787 (flow, extracted)
+     - -127.6
+     - -0.176
+     - 0
+     - 0 router violations
+     - 2,646,619 with macros
+     - 06

@@ -25,7 +25,7 @@ and reports behind each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup slack +0.745 ns, hold +0.058 ns (sign-off). Top: after its clock tree WNS +0.018 ns, hold +0.030 ns (flow, mode func); global route without overflow; not detail-routed | Run 05 (d26b1c7), run 06 |
+| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup slack +0.745 ns, hold +0.058 ns (sign-off). Top: after its clock tree WNS +0.018 ns, hold +0.030 ns (flow, mode func); global route without overflow; trial detailed route -2.787 ns once extracted | Run 05 (d26b1c7), run 06 |
 | Throughput | 8 delays per cycle | 8.00 over 10 frames of the workload | Testbench, `bench_delays_per_cycle` |
 | Tile latency | Constant, equal in every tile, at most 13 cycles | 11 in every tile | `scripts/latency.py` |
 | Element read to delay out | Constant, at most 20 cycles | 14 | `scripts/latency.py` |
@@ -47,8 +47,10 @@ The distance tile signs off: `signoff run signoff/fdg_tile.toml` gives
 SIGNOFF PASS on the routed tile of commit d26b1c7 (run 05), and its stage
 balance, latency, scan shift and reset checks pass. The top level is placed
 on its designed floorplan, its clock tree is built and meets timing in mode
-func (+0.018 ns, hold +0.030 ns), and it routes globally without overflow,
-but it is not yet detail-routed, so the block as a whole is not signed off.
+func (+0.018 ns, hold +0.030 ns), and it routes globally without overflow.
+A trial detailed route finished with no router violation but misses the
+clock by 2.8 ns once extracted, on the register port's address to the bank
+flops across the die (run 06), so the block as a whole is not signed off.
 
 Closed:
 
@@ -61,8 +63,10 @@ Closed:
 
 Open:
 
-- Top level: detailed routing, GDS, its sign-off run and the flat timing of
-  the two levels together (run 06 records how far it got). The flow's own
+- Top level: timing after routing (-2.787 ns in the trial route, a
+  single-cycle path from the register port's address to the bank address
+  flops that needs a register stage in the RTL), its sign-off run and the
+  flat timing of the two levels together (run 06 records how far it got). The flow's own
   repair times the shift paths at the functional period, because it leaves
   the scan enables free, and reads -2.6 ns there that the sign-off modes do
   not see; a flow SDC that times shift at 40 ns is the next step.
