@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets +seed=3",
-      "+test=resets +seed=4"
+      "+test=resets +seed=4",
+      "+test=status_race"
     ],
     "timescale": "1ns/1ps"
   },

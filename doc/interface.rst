@@ -148,11 +148,11 @@ request.
      - Test mode; 0 in functional operation
    * - ``scan_in``
      - in
-     - 54
+     - 56
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 54
+     - 56
      - Scan chain outputs
 
 ``cfg_ack`` and ``cfg_rdata`` come from registers. ``cfg_rdata`` is loaded

@@ -369,9 +369,16 @@ control flops take the synchronised core reset synchronously.
 
 A table write of half 1 writes the staging register and the new half as one
 64-bit word. The core performs each table access in at most 8 cycles from
-accepting the request to raising its acknowledge. The bank address flops are
-shared between the sequencer's reads and the register port, which reaches the
-element tables only while no slot is starting or active.
+accepting the request to raising its acknowledge. The request is decoded for
+one cycle and then held in registers (bank selects, word, write flag and write
+data) that drive the macros' address flops along the whole block. The word
+read back passes a gather register and a half-select register on its way to
+the port, so that no single-cycle path runs from the port's decode or the
+macros' capture flops across the block. An element access acknowledges 7
+cycles after acceptance, and a geometry access that waits for a line load 8.
+The bank address flops are shared between the sequencer's reads and the
+register port, which reaches the element tables only while no slot is starting
+or active.
 
 5 Clocks and resets
 ===================
@@ -439,10 +446,11 @@ by placement after global placement. Chains hold at most 250 flops, lie inside
 one clock domain and one level, and need no lockup latch. No chain ends on a
 synchroniser's first stage. Each tile has ``TILE_CHAINS`` = 10 chains on its
 own ports, wired at the top to their own top-level port pairs, and the top has
-``TOP_CHAINS`` = 14 chains of its own, 54 pairs in all. With 1,592 flops a
-tile's chains hold 159 or 160 flops. The top's 3,145 flops after synthesis,
-and the register copies that placement adds (section 8.3), fill 14 chains of
-at most about 240.
+``TOP_CHAINS`` = 16 chains of its own, 56 pairs in all. With 1,592 flops a
+tile's chains hold 159 or 160 flops. The top's flops after synthesis and the
+register copies that placement adds (section 8.3) came to 3,424 in the
+placement of this revision, 85 on ``clk_cfg`` in one chain and the rest in 15
+chains of at most about 225.
 
 Clock gating is written into the RTL through ``fdg_clock_gate``
 (sg13g2_slgcp_1), one gate for each pipeline stage and each register group

@@ -71,7 +71,7 @@ module fdg
   logic              lines_running;
   logic              command_error;
   logic [63:0]       table_write_data;
-  logic              elem_request;
+  logic [BANKS-1:0]  elem_select;
   logic              elem_write;
   logic [2:0]        elem_bank;
   logic [5:0]        elem_word;
@@ -102,7 +102,7 @@ module fdg
     .lines_running    (lines_running),
     .command_error    (command_error),
     .table_write_data (table_write_data),
-    .elem_request     (elem_request),
+    .elem_select      (elem_select),
     .elem_write       (elem_write),
     .elem_bank        (elem_bank),
     .elem_word        (elem_word),
@@ -210,7 +210,7 @@ module fdg
     .turn_read        (turn_read),
     .turn_word        (turn_word),
     .turn_rotation    (turn_rotation),
-    .elem_request     (elem_request),
+    .elem_select      (elem_select),
     .elem_write       (elem_write),
     .elem_bank        (elem_bank),
     .elem_word        (elem_word),

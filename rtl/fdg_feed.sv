@@ -15,7 +15,7 @@ module fdg_feed
   input  logic [2:0]                  turn_rotation,
 
   // Register port
-  input  logic                        elem_request,
+  input  logic [BANKS-1:0]            elem_select,
   input  logic                        elem_write,
   input  logic [2:0]                  elem_bank,
   input  logic [5:0]                  elem_word,
@@ -39,12 +39,9 @@ module fdg_feed
   // The register port reaches a bank only while no line runs, so it never
   // meets a turn read and needs no arbitration here.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
-    logic port_select;
-
-    assign port_select        = elem_request && (elem_bank == 3'(bank));
-    assign bank_read[bank]    = port_select ? !elem_write : turn_read;
-    assign bank_write[bank]   = port_select && elem_write;
-    assign bank_address[bank] = port_select ? elem_word : turn_word[6*bank +: 6];
+    assign bank_read[bank]    = elem_select[bank] ? !elem_write : turn_read;
+    assign bank_write[bank]   = elem_select[bank] && elem_write;
+    assign bank_address[bank] = elem_select[bank] ? elem_word : turn_word[6*bank +: 6];
   end
 
   // --------------------------------------------------------------------------

@@ -39,7 +39,7 @@ package fdg_pkg;
   // Scan
   // --------------------------------------------------------------------------
   localparam int TILE_CHAINS  = 10;
-  localparam int TOP_CHAINS   = 14;
+  localparam int TOP_CHAINS   = 16;
   localparam int SCAN_CHAINS  = TOP_CHAINS + TILES * TILE_CHAINS;
 
 endpackage

@@ -28,7 +28,7 @@ module fdg_regs
 
   // Tables
   output logic [63:0]      table_write_data,
-  output logic             elem_request,
+  output logic [BANKS-1:0] elem_select,
   output logic             elem_write,
   output logic [2:0]       elem_bank,
   output logic [5:0]       elem_word,
@@ -146,11 +146,13 @@ module fdg_regs
   // ==========================================================================
   // Core side, clk_core
   // ==========================================================================
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     CORE_IDLE,
+    CORE_PREPARE,
     CORE_ISSUE,
     CORE_MACRO,
     CORE_CAPTURE,
+    CORE_GATHER,
     CORE_SELECT,
     CORE_RETURN,
     CORE_DONE
@@ -203,9 +205,11 @@ module fdg_regs
   logic half;
   logic elem_allowed;
   logic table_access;
+  logic prepare;
   logic issue;
   logic granted;
   logic complete;
+  logic elem_issued;
 
   assign is_elem      = (access_addr[11:10] == 2'b00);
   assign is_geometry  = (access_addr[11:10] == 2'b01);
@@ -216,32 +220,73 @@ module fdg_regs
 
   // Reads and high-half writes go to a macro, low-half writes stop at staging
   assign table_access = (elem_allowed || is_geometry) && (!access_write || half);
+  assign prepare      = (core_state == CORE_PREPARE);
   assign issue        = (core_state == CORE_ISSUE);
 
-  assign elem_request     = issue && elem_allowed && (!access_write || half);
-  assign elem_write       = access_write;
-  assign elem_bank        = access_addr[3:1];
-  assign elem_word        = {access_addr[9], access_addr[8:4]};
-  assign geometry_request = issue && is_geometry && (!access_write || half);
-  assign geometry_write   = access_write;
-  assign geometry_table   = access_addr[9];
-  assign geometry_word    = access_addr[8:1];
-  assign table_write_data = {access_wdata, staging};
+  assign elem_bank = access_addr[3:1];
+  assign granted   = elem_issued || geometry_grant;
+  assign complete  = (issue && !table_access) || (core_state == CORE_RETURN);
 
-  assign granted  = elem_request || geometry_grant;
-  assign complete = (issue && !table_access) || (core_state == CORE_RETURN);
+  // --------------------------------------------------------------------------
+  // Table request
+  // --------------------------------------------------------------------------
+  // The request is registered at the end of the prepare cycle, so that the
+  // macros' address flops, spread along the block, get a whole cycle from
+  // these registers and not from the decode at the port.
+  logic request_load;
+  logic request_clock;
+  logic request_write;
+
+  assign request_load = prepare && table_access;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      elem_select      <= '0;
+      elem_issued      <= 1'b0;
+      geometry_request <= 1'b0;
+    end else if (request_load) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        elem_select[bank] <= elem_allowed && (elem_bank == 3'(bank));
+      end
+      elem_issued      <= elem_allowed;
+      geometry_request <= is_geometry;
+    end else begin
+      elem_select      <= '0;
+      elem_issued      <= 1'b0;
+      geometry_request <= geometry_request && !geometry_grant;
+    end
+  end
+
+  fdg_clock_gate u_request_gate (
+    .clk     (clk_core),
+    .enable  (request_load),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  assign elem_write     = request_write;
+  assign geometry_write = request_write;
+
+  always_ff @(posedge request_clock) begin
+    request_write    <= access_write;
+    elem_word        <= {access_addr[9], access_addr[8:4]};
+    geometry_table   <= access_addr[9];
+    geometry_word    <= access_addr[8:1];
+    table_write_data <= {access_wdata, staging};
+  end
 
   // --------------------------------------------------------------------------
   // Access sequence
   // --------------------------------------------------------------------------
-  // A table access is issued at the edge that loads the macro's address
-  // flops. The macro reads at the next edge, the capture flops take the word
-  // at the one after, the selected half is registered at the third, and the
-  // read-data hold register copies it at the fourth. The selected-half
-  // register splits the return path, which crosses the block from the
-  // geometry macros at its ends. Every access completes within six edges of
-  // acceptance, inside the eight cycles that the configuration reset length
-  // allows for.
+  // Counted from the accepting edge a, a table access loads the request
+  // registers at a + 1 and the macro's address flops at a + 2. The macro
+  // reads at a + 3, the capture flops take the word at a + 4, the gather
+  // register at a + 5, the selected half at a + 6 and the read-data hold
+  // register at a + 7, with the acknowledge. The gather and select registers
+  // split the return path, which crosses the block from the macros at its
+  // ends. A geometry access can wait one cycle for a line load, so every
+  // access completes within eight edges, which the configuration reset
+  // length allows for.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
@@ -250,8 +295,11 @@ module fdg_regs
       case (core_state)
         CORE_IDLE: begin
           if (accept) begin
-            core_state <= CORE_ISSUE;
+            core_state <= CORE_PREPARE;
           end
+        end
+        CORE_PREPARE: begin
+          core_state <= CORE_ISSUE;
         end
         CORE_ISSUE: begin
           if (!table_access && req_sync) begin
@@ -267,6 +315,9 @@ module fdg_regs
           core_state <= CORE_CAPTURE;
         end
         CORE_CAPTURE: begin
+          core_state <= CORE_GATHER;
+        end
+        CORE_GATHER: begin
           core_state <= CORE_SELECT;
         end
         CORE_SELECT: begin
@@ -383,10 +434,25 @@ module fdg_regs
   logic        read_clock;
 
   assign table_word = is_elem        ? elem_read_data
-                    : geometry_table ? txgeom_read_data
+                    : access_addr[9] ? txgeom_read_data
                     :                  rxgeom_read_data;
 
-  assign table_half = half ? table_word[63:32] : table_word[31:0];
+  // Whole word, one edge before the selected half
+  logic [63:0] table_gather;
+  logic        gather_clock;
+
+  fdg_clock_gate u_gather_gate (
+    .clk     (clk_core),
+    .enable  (core_state == CORE_GATHER),
+    .scan_en (scan_en),
+    .gclk    (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
+    table_gather <= table_word;
+  end
+
+  assign table_half = half ? table_gather[63:32] : table_gather[31:0];
 
   // Selected half, one edge before the hold register
   logic [31:0] table_select;

@@ -420,21 +420,25 @@ module fdg_seq
   // Element reads, E-1
   // ==========================================================================
   // Computed from the next frame count, so that the banks' address flops
-  // hold the turn's words during the turn cycle itself
+  // hold the turn's words during the turn cycle itself. The count is taken
+  // without the restart, which keeps the command decode off this path. A
+  // restart comes only while no line runs, and then no slot reads.
+  logic [4:0] frame_step;
   logic [1:0] next_slot;
   logic [2:0] next_group;
   logic [2:0] next_state;
   logic [7:0] next_first;
   logic [4:0] next_line;
 
-  assign next_slot  = frame_next[4:3];
-  assign next_group = frame_next[2:0];
+  assign frame_step = frame_count + 5'd1;
+  assign next_slot  = frame_step[4:3];
+  assign next_group = frame_step[2:0];
   assign next_state = slot_state[next_slot];
   assign next_first = slot_first[next_slot];
   assign next_line  = next_first[7:3] + {2'b00, next_group};
 
   // An armed slot is active from the frame start edge on
-  assign turn_read = (next_state == SLOT_ACTIVE || (next_state == SLOT_ARMED && frame_start))
+  assign turn_read = (next_state == SLOT_ACTIVE || (next_state == SLOT_ARMED && frame_step == 5'd0))
                   && (slot_count[next_slot] != '0);
 
   assign turn_rotation = next_first[2:0];
