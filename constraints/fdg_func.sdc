@@ -146,3 +146,18 @@ set_false_path -hold                     -from [get_clocks clk_core] -to [get_cl
 set_max_delay 7.14 -ignore_clock_latency -from $reset_inputs
 # Asynchronous reset pins have no hold relation to either clock.
 set_false_path -hold                     -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Table write data
+# ----------------------------------------------------------------------------
+# The write data registers of the register port load with a table request,
+# and a macro writes the word two edges later at the earliest (its address
+# flops at the next edge, the macro at the one after), so the path to the
+# macros' data pins has two cycles. Hold stays at the launch edge. The SRAM
+# wrappers assert on every write that the data did not change at the edge
+# before it.
+set write_data_registers [get_cells u_regs.table_write_data*]
+set macro_data_pins      [get_pins {u_feed.u_bank*.u_sram/A_DIN* u_seq.u_*geom.u_sram/A_DIN*}]
+set_multicycle_path -setup 2 -from $write_data_registers -to $macro_data_pins
+# Hold at the launch edge, as for a single-cycle path.
+set_multicycle_path -hold  1 -from $write_data_registers -to $macro_data_pins

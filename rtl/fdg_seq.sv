@@ -74,7 +74,7 @@ module fdg_seq
   logic [SLOTS-1:0][COORD_W-1:0] slot_origin_z;
   logic [SLOTS-1:0][7:0]         slot_first;
   logic [SLOTS-1:0]              slot_probe;
-  logic [SLOTS-1:0][COUNT_W-1:0] slot_count;
+  logic [SLOTS-1:0]              slot_live;
   logic [SLOTS-1:0][ROOT_W-1:0]  slot_tx;
 
   // ==========================================================================
@@ -245,6 +245,7 @@ module fdg_seq
     logic [FOCUS_W-1:0] focus_x;
     logic [FOCUS_W-1:0] focus_z;
     logic [COUNT_W-1:0] count;
+    logic               live;
     logic [ROOT_W-1:0]  tx;
 
     assign own      = move && (command_slot == 2'(slot));
@@ -362,12 +363,16 @@ module fdg_seq
       .gclk    (count_clock)
     );
 
-    // An idle slot's count is never read, so the last turn may wrap it
+    // An idle slot's count is never read, so the last turn may wrap it. The
+    // flag live follows count != 0 and keeps the count's compare off the
+    // bank address path.
     always_ff @(posedge count_clock) begin
       if (load) begin
         count <= txgeom_read_data[56:45];
+        live  <= (txgeom_read_data[56:45] != '0);
       end else begin
         count <= count - COUNT_W'(1);
+        live  <= (count != COUNT_W'(1));
       end
     end
 
@@ -400,7 +405,7 @@ module fdg_seq
     assign slot_origin_z[slot] = origin_z;
     assign slot_first[slot]    = first;
     assign slot_probe[slot]    = probe;
-    assign slot_count[slot]    = count;
+    assign slot_live[slot]     = live;
     assign slot_tx[slot]       = tx;
 
     assign slot_active[slot] = (state == SLOT_ACTIVE);
@@ -439,7 +444,7 @@ module fdg_seq
 
   // An armed slot is active from the frame start edge on
   assign turn_read = (next_state == SLOT_ACTIVE || (next_state == SLOT_ARMED && frame_step == 5'd0))
-                  && (slot_count[next_slot] != '0);
+                  && slot_live[next_slot];
 
   assign turn_rotation = next_first[2:0];
 
@@ -461,7 +466,7 @@ module fdg_seq
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= (slot_state[turn_slot] == SLOT_ACTIVE) && (slot_count[turn_slot] != '0);
+      issue_valid <= (slot_state[turn_slot] == SLOT_ACTIVE) && slot_live[turn_slot];
     end
   end
 
