@@ -42,11 +42,12 @@ module fdg_sram_64x64 (
   end
 
   // The SDC gives the write data two cycles to reach the macro, so the data
-  // must not change at the edge before a write. No cell is built for this.
+  // must not change at the edge before a write. No cell is built for this,
+  // and nothing is judged while the reset holds the macro's controls.
   logic [63:0] write_data_last;
 
   always_ff @(posedge clk) begin
-    if (enable_q && write_q) begin
+    if (rst_n && enable_q && write_q) begin
       assert (write_data == write_data_last);
     end
     write_data_last <= write_data;

@@ -1,7 +1,7 @@
 name,figure,value
 fdg_tile,bench_delays_per_cycle,8
-fdg_tile,bench_stream_end_ns,33929.3
-fdg_tile,bench_stream_start_ns,31651.6
+fdg_tile,bench_stream_end_ns,35471.5
+fdg_tile,bench_stream_start_ns,33193.9
 fdg_tile,cell_area_um2,246738
 fdg_tile,core_area_um2,372788
 fdg_tile,die_area_um2,383606
