@@ -43,11 +43,16 @@ module fdg_sram_64x64 (
 
   // The SDC gives the write data two cycles to reach the macro, so the data
   // must not change at the edge before a write. No cell is built for this,
-  // and nothing is judged while the reset holds the macro's controls.
+  // and nothing is judged before the reset has acted once, since gate-level
+  // runs start from random states.
   logic [63:0] write_data_last;
+  logic        write_check = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n && enable_q && write_q) begin
+    if (!rst_n) begin
+      write_check <= 1'b1;
+    end
+    if (write_check && rst_n && enable_q && write_q) begin
       assert (write_data == write_data_last);
     end
     write_data_last <= write_data;
