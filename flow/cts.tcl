@@ -63,6 +63,9 @@ proc buffered_from {net} {
 
 set tree_options {}
 if {[info exists cts_ndr]} { lappend tree_options -apply_ndr $cts_ndr }
+if {[info exists cts_macro_cluster_diameter]} {
+  lappend tree_options -macro_clustering_max_diameter $cts_macro_cluster_diameter
+}
 
 clock_tree_synthesis \
   -buf_list $cts_buffers \

@@ -10,6 +10,53 @@ read_db $build/6_route.odb
 global_connect
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# A level that sets routed_repair is repaired once more on the parasitics
+# that the route stage extracted, since its long wires read slower there
+# than in any estimate. Every signal net is then routed again on the
+# repaired placement. Incremental global routing stopped on nets of the
+# read database (GRT-0703), and routing only the changed nets left opens
+# (DRT-0206).
+if {[info exists routed_repair] && $routed_repair} {
+  read_corners
+  source flow/rc.tcl
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers
+  remove_fillers
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  foreach {scene corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $scene [corner_spef $build/6_route.spef $corner]
+  }
+
+  set design_repair {}
+  if {[info exists route_design_margins]} { set design_repair $route_design_margins }
+  if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
+  repair_design {*}$design_repair
+  hold_scan_enables
+  repair_timing -setup -repair_tns 100
+  free_scan_enables
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "finish: $rerouted nets routed again"
+
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -verbose
+  route_in_detail 7_final
+}
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 # These are written ahead of extraction, which drops the router's patches
@@ -26,21 +73,9 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/7_final.spef
 
-# The extraction rules are nominal. The kit's other rule sets spread by
-# about 12% either way, so each corner's copy scales every capacitance
-# through the unit line of the SPEF header.
-set corner_spread [dict create \
-  slow_1p08V_125C 1.12 \
-  typ_1p20V_25C   1.00 \
-  fast_1p32V_m40C 0.88]
-
-set nominal [open $build/7_final.spef]
-set text [read $nominal]
-close $nominal
-dict for {corner scale} $corner_spread {
-  set scaled [open $build/7_final_$corner.spef w]
-  puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-  close $scaled
+# One copy for each corner, scaled from the nominal rules
+foreach corner [dict keys $corner_spread] {
+  corner_spef $build/7_final.spef $corner
 }
 
 # ----------------------------------------------------------------------------

@@ -65,6 +65,26 @@ set cell_gds             $kit_cells/gds/sg13g2_stdcell.gds
 set macro_gds            {}
 set block_gds            {}
 
+# The extraction rules are nominal. The kit's other rule sets spread by
+# about 12% either way, so each corner's copy of a SPEF scales every
+# capacitance through the unit line of its header.
+set corner_spread [dict create \
+  slow_1p08V_125C 1.12 \
+  typ_1p20V_25C   1.00 \
+  fast_1p32V_m40C 0.88]
+
+proc corner_spef {nominal corner} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  set scale  [dict get $::corner_spread $corner]
+  set copy   "[file rootname $nominal]_$corner.spef"
+  set file   [open $copy w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $file
+  return $copy
+}
+
 # ----------------------------------------------------------------------------
 # Stage environment
 # ----------------------------------------------------------------------------
@@ -101,6 +121,24 @@ proc hold_scan_enables {} {
 
 proc free_scan_enables {} {
   if {[info exists ::scan_enables]} { unset_case_analysis [get_ports $::scan_enables] }
+}
+
+# Detailed route, then diodes where the routed wires still need them, with
+# the nets rerouted, and fill
+proc route_in_detail {stage} {
+  set drc $::reports/${stage}_drc.rpt
+  detailed_route -output_drc $drc -verbose 1
+  for {set round 1} {$round <= $::antenna_iterations} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas $::antenna_diode
+    global_connect
+    detailed_route -output_drc $drc -verbose 1
+  }
+  check_antennas -report_file $::reports/${stage}_antennas.rpt
+
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
 }
 
 # From the clock tree on, the port budgets in the SDC follow the mean clock

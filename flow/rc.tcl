@@ -11,14 +11,24 @@
 # then reads 1.37 instead of 0.135 ohm a square), and that database would
 # carry it on into every later stage and grid analysis.
 
-foreach corner {slow fast} {
+#
+# A level that sets corner_estimates scales each corner's capacitance by the
+# factor that its corner copy of the SPEF carries (corner_spread in kit.tcl),
+# so that repair ahead of extraction sees the slow corner's long wires as
+# sign-off does.
+
+foreach {corner library_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set scale 1.0
+  if {[info exists ::corner_estimates] && $::corner_estimates} {
+    set scale [dict get $::corner_spread $library_corner]
+  }
 
   # Layers, kohm/um and pF/um
   set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576e-03 -capacitance 1.0e-10
-  set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-  set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-  set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+  set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance [expr {$scale * 1.69121e-04}]
+  set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance [expr {$scale * 1.82832e-04}]
+  set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance [expr {$scale * 1.66454e-04}]
+  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance [expr {$scale * 8.57431e-05}]
 
   # Vias, kohm per cut
   set_layer_rc -corner $corner -via Via1 -resistance 2.0e-03
@@ -27,6 +37,6 @@ foreach corner {slow fast} {
   set_layer_rc -corner $corner -via Via4 -resistance 2.0e-03
 
   # Estimates before global routing
-  set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
-  set_wire_rc -corner $corner -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
+  set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {$scale * 1.73072e-04}]
+  set_wire_rc -corner $corner -clock  -resistance 2.48603e-03 -capacitance [expr {$scale * 1.44812e-04}]
 }

@@ -89,12 +89,23 @@ proc route_touched_nets {} {
   }
 }
 
-repair_design
+# A level may set route_design_margins, since extraction can read a long
+# wire slower than this stage's estimate, and repairs its long wires to
+# max_wire_length here too.
+set design_repair {}
+if {[info exists route_design_margins]} { set design_repair $route_design_margins }
+if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
+repair_design {*}$design_repair
 route_touched_nets
+
+# A level may set route_setup_margin, where extraction reads its long wires
+# slower than this stage's estimate
+set route_repair [list -setup -repair_tns 100]
+if {[info exists route_setup_margin]} { lappend route_repair -setup_margin $route_setup_margin }
 
 estimate_parasitics -global_routing
 hold_scan_enables
-repair_timing -setup -repair_tns 100
+repair_timing {*}$route_repair
 free_scan_enables
 repair_timing -hold -hold_margin $hold_margin
 route_touched_nets
@@ -128,26 +139,9 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Detailed route and fill
 # ----------------------------------------------------------------------------
-set route_drc $reports/6_route_drc.rpt
-detailed_route -output_drc $route_drc -verbose 1
-
-# Diodes that the routed wires still need are added, and the nets rerouted
-for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas $antenna_diode
-  global_connect
-  detailed_route -output_drc $route_drc -verbose 1
-}
-check_antennas -report_file $reports/6_route_antennas.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+route_in_detail 6_route
 
 # ----------------------------------------------------------------------------
 # Write
@@ -155,3 +149,12 @@ check_placement -verbose
 report_design_area
 write_db $build/6_route.odb
 write_def $build/6_route.def
+
+# A level that repairs once more on extracted parasitics (routed_repair)
+# gets them here. The database is written first, because extraction drops
+# the router's patches from the one in memory.
+if {[info exists routed_repair] && $routed_repair} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/6_route.spef
+}

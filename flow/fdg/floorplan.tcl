@@ -134,6 +134,17 @@ for {set gap 0} {$gap < [llength $column_boxes] - 1} {incr gap} {
 }
 
 # ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# The Metal1 rails follow the rows, and the SRAMs and tiles close Metal1 over
+# their whole area, so the rows are cut a row short of every macro and,
+# once they stand, of every tile. Pieces narrower than a strap pitch, in the
+# gaps, at the ends of the macro row and between the tiles, go too, since no
+# strap would feed their rails. A row that already holds a fixed cell is
+# left whole, so the rows are cut before the flops below are placed.
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $tile_halo -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------------
 # Flops at the macro pins
 # ----------------------------------------------------------------------------
 # The read data leaves a macro 5.2 ns after the clock at the slow corner,
@@ -277,6 +288,8 @@ for {set index 0} {$index < $tile_count - 1} {incr index} {
   keep_out [expr {$west_end + $tile_halo}] [expr {$tile_y - $tile_halo}] \
            [expr {$east_end - $tile_halo}] [expr {$tile_y + $tile_height + $tile_halo}] 1
 }
+
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $tile_halo -row_min_width $row_min_width
 
 puts [format "floorplan: die %.2f x %.2f um, macro row %.2f to %.2f um, logic band %.2f to %.2f um, tiles %.2f to %.2f um" \
   $die_width $die_height $macro_y $stack_top $band_y $tile_y $tile_y [expr {$tile_y + $tile_height}]]

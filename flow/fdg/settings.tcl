@@ -100,6 +100,7 @@ set macro_halo        10.00
 set macro_side_halo   2.00
 set tile_channel      20.00
 set tile_halo         3.78
+set row_min_width     100.0
 
 # Pins
 set north_pin_layer   Metal4
@@ -125,6 +126,10 @@ set cts_ndr           none
 # The SRAMs are clocked from the register tree's leaves beside them
 set cts_detached_masters [list $bank_master $geom_master]
 
+# The macro tree clustered tiles and clock gates up to 1,870 um apart, and
+# two tiles on one leaf read 0.27 ns of clock slew at their pins.
+set cts_macro_cluster_diameter 60
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
@@ -132,6 +137,11 @@ set signal_layers     Metal2-Metal5
 set tile_layers       Metal1-Metal4
 set place_density     0.50
 set tie_separation    2.0
+
+# The top's long wires carry most of its path delay, and sign-off reads them
+# at the slow corner with 12% more capacitance than the nominal rules, so
+# the estimates before extraction are scaled per corner the same way.
+set corner_estimates  1
 
 # Nets cross up to 4 mm here, and their slews stay inside the kit's 2.5 ns
 # limit, so repair would leave them unbuffered. A wire limit makes repair
@@ -150,7 +160,24 @@ set place_setup_margin 0.40
 # top overflowed 15,000 global routing cells.
 set route_adjustments {Metal2 0.15 Metal3 0.20 Metal4 0.05 Metal5 0.10}
 
-# Global route estimates read the bank address paths about 0.35 ns worse
-# than after the tree (-0.33 against +0.02 ns), where the tile lost about
-# 0.4 ns to them against extraction, so the top routes down to -0.40 ns.
-set route_setup_floor -0.40
+# The top is repaired once more on its extracted parasitics (routed_repair
+# below), so a miss of up to 1.2 ns at global route still goes on to the
+# detailed route.
+set route_setup_floor -1.20
+
+# The routed top read its long paths about 1 ns slower once extracted than
+# at global route (the port's bank selects -1.24 against -0.24 ns), so
+# they are repaired with that margin here.
+set route_setup_margin 1.00
+
+# A wire that detours through a gap of the macro row read 2.48 ns of slew
+# at global route and 5.96 ns once extracted (limit 2.51 ns), so design
+# rules are repaired with margins on this stage's estimate.
+set route_design_margins {-slew_margin 50 -cap_margin 30}
+
+# Wires that cross the macro row detour through the gaps and run long on
+# Metal3 and Metal5, and read slower once extracted than in any estimate.
+# The repair on the extracted parasitics of the route stage took the
+# routed top of run 07b from -0.88 to -0.52 ns (flow figures), with hold
+# from -0.25 to -0.02 ns.
+set routed_repair     1
