@@ -233,25 +233,21 @@ module fdg_regs
   // The request is registered at the end of the prepare cycle, so that the
   // macros' address flops, spread along the block, get a whole cycle from
   // these registers and not from the decode at the port.
-  logic request_load;
-  logic request_clock;
-  logic request_write;
+  logic       request_load;
+  logic       request_clock;
+  logic       request_write;
+  logic [2:0] request_bank;
 
   assign request_load = prepare && table_access;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      elem_select      <= '0;
       elem_issued      <= 1'b0;
       geometry_request <= 1'b0;
     end else if (request_load) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        elem_select[bank] <= elem_allowed && (elem_bank == 3'(bank));
-      end
       elem_issued      <= elem_allowed;
       geometry_request <= is_geometry;
     end else begin
-      elem_select      <= '0;
       elem_issued      <= 1'b0;
       geometry_request <= geometry_request && !geometry_grant;
     end
@@ -264,10 +260,17 @@ module fdg_regs
     .gclk    (request_clock)
   );
 
+  // Bank selects, decoded after the registers so that these lie between
+  // the port and the banks and each decode lies at its bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_select
+    assign elem_select[bank] = elem_issued && (request_bank == 3'(bank));
+  end
+
   assign elem_write     = request_write;
   assign geometry_write = request_write;
 
   always_ff @(posedge request_clock) begin
+    request_bank     <= elem_bank;
     request_write    <= access_write;
     elem_word        <= {access_addr[9], access_addr[8:4]};
     geometry_table   <= access_addr[9];

@@ -94,7 +94,6 @@ module fdg_seq
 
   assign accept        = cmd_valid && cmd_ready;
   assign reserved      = |cmd_data[31:11];
-  assign command_error = accept && reserved;
   assign command_load  = accept && !reserved;
 
   fdg_clock_gate u_command_gate (
@@ -116,6 +115,16 @@ module fdg_seq
              && (slot_state[command_slot] == SLOT_IDLE || slot_state[command_slot] == SLOT_LOADED);
 
   assign command_full_next = command_load || (command_full && !move);
+
+  // The error is registered here, beside the command pins, since the status
+  // register that records it is at the far end of the logic band
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      command_error <= 1'b0;
+    end else begin
+      command_error <= accept && reserved;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
