@@ -90,6 +90,14 @@ if {[info exists ::env(FLAT_CASE)]} {
   set ::clock_tree_built [expr {!$trial}]
   read_sdc $sdc
 
+  # The SDC places the port budgets at the mean clock arrival of the
+  # registers, and linked flat that mean takes in the tiles' registers too,
+  # about 1 ns earlier than the top's own. The budgets are judged by the
+  # top's sign-off against its own registers, so only register-to-register
+  # paths are timed here.
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to   [all_outputs]
+
   # Figures in ns
   set results {}
   foreach {check side} {setup max hold min} {
@@ -126,7 +134,7 @@ if {[llength $missing]} {
 }
 
 if {!$trial} {
-  set label "final netlists, extracted parasitics, propagated clocks"
+  set label "final netlists, extracted parasitics, propagated clocks, register to register"
 } elseif {$parasitics} {
   set label "TRIAL, ideal clocks, parasitics from $top_spef_dir and $tile_spef_dir"
 } else {

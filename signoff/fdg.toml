@@ -36,17 +36,34 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 reason = "asynchronous reset pins, each into its own domain's reset synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each into a two-flop fdg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "held on clk_cfg while the request level is high; the core copies them through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold"]
+to     = ["u_regs.cfg_rdata"]
+reason = "held on clk_core while the acknowledge level is high; the port copies it through a clock gate enabled by the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan data reaches the tiles' chains only while scan_en shifts them, in mode shift, where it is timed against the shift clock; in mode func the chains' first flops take their functional inputs"
+
 # Scan added after synthesis
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the design is fully synchronous and scan needs no test-mode control; the port is kept for the chip's test controller"
 
 # Power over the steady stream of the workload run, not its table loading
 [power]
