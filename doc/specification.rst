@@ -485,9 +485,13 @@ at the top, since the two drops add.
 -----------
 
 The floorplan follows the data flow from the commands and memories in the
-south to the delay stream in the north. The outline, fixed at RTL freeze, is
-4,252.32 x 1,065.96 um (4.53 mm2, 4.0:1). The width is set by the five macro
-columns (5 x 784.48 um with four gaps of 60 um and 40 um at each end), the
+south to the delay stream in the north. The RTL is frozen at commit 91eae2a,
+and the outline with it at 4,252.32 x 1,065.96 um (4.53 mm2, 3.99:1). The
+tile row takes four tiles sized at 58% utilisation (898.08 x 427.14 um each),
+and the routed top's cells, macros and tiles included, cover about 60% of
+its core. A later change of the RTL needs a reason from a report, a review or a failing
+test. The width is set by the five macro
+columns (5 x 784.48 um with four gaps of 70 um and 20 um at each end), the
 height by the bands below.
 
 .. list-table:: Bands from north to south

@@ -120,3 +120,36 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 router violations
      - 2,646,619 with macros
      - 06
+   * - 07a
+     - top
+     - 31da4c1
+     - detailed route
+     - -1.24 (flow, extracted, before repair)
+     - not kept
+     - not kept
+     - 0
+     - 0 router violations
+     - not kept
+     - 07
+   * - 07b
+     - top
+     - 0e0d7f4
+     - sign-off
+     - -0.441 (sign-off)
+     - -0.885
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 2,713,033 with macros
+     - 07
+   * - 07c
+     - top
+     - 91eae2a
+     - sign-off
+     - -0.687 (sign-off)
+     - -15.99
+     - -0.052 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 2,715,621 with macros
+     - 07

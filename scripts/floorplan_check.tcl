@@ -352,21 +352,33 @@ foreach obstruction [$block getObstructions] {
 }
 set tile_closed [expr {[llength [lsearch -all $closed $top_layer]] >= [llength $tiles]}]
 
-# Wires on a routed database must stay on the signal layers
+# Wires of a routed database must stay on the signal layers. They are read
+# from the DEF written beside it (the NETS section, not SPECIALNETS).
 set tech [$top_db getTech]
 set limit_level [[$tech findLayer $top_layer_limit] getRoutingLevel]
 set high {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} { lappend high [$net getName] }
+set routed_def "[file rootname $top_db_file].def"
+if {[string match *7_final* $top_db_file]} {
+  if {![file exists $routed_def]} {
+    puts "floorplan_check: missing file $routed_def"
+    exit 1
+  }
+  set file [open $routed_def]
+  set in_nets 0
+  set levels {}
+  while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {$in_nets && [regexp {(?:ROUTED|NEW) (\w+)} $line -> layer]} { dict set levels $layer 1 }
+  }
+  close $file
+  foreach layer [dict keys $levels] {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $limit_level} { lappend high $layer }
   }
 }
 verdict routing_layers [expr {$top_layer eq $top_layer_limit && $tile_layer eq $tile_layer_limit && $tile_closed && [llength $high] == 0}] \
-  "top signals up to $top_layer (limit $top_layer_limit), tile up to $tile_layer (limit $tile_layer_limit), $top_layer closed over every tile: [expr {$tile_closed ? "yes" : "no"}], nets above the limit: [llength [lsort -unique $high]]"
+  "top signals up to $top_layer (limit $top_layer_limit), tile up to $tile_layer (limit $tile_layer_limit), $top_layer closed over every tile: [expr {$tile_closed ? "yes" : "no"}], wires above the limit: [llength $high]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
