@@ -2,9 +2,10 @@
 # Makefile : Pumori-FDG implementation flow
 # ============================================================================
 
-THREADS  := 4
-YOSYS    := yosys
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+THREADS         := 4
+YOSYS           := yosys
+OPENROAD        := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := openroad -exit -no_init -python
 
 # KLayout's Python module streams the GDS
 PYTHON_EXE ?= python3

@@ -16,48 +16,6 @@ set_propagated_clock [all_clocks]
 if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 
 # ----------------------------------------------------------------------------
-# Diodes at hard block edges
-# ----------------------------------------------------------------------------
-# A hard block's abstract has no antenna data, so check_antennas sees
-# neither the gates behind its input pins nor the drivers behind its
-# outputs. A diode goes beside each block pin, beside the cell that drives
-# a block input and beside each cell that a block output drives.
-if {[info exists hard_blocks] && [llength $hard_blocks]} {
-  set block   [ord::get_db_block]
-  set diode   [[ord::get_db] findMaster $antenna_diode]
-  set guarded {}
-  set diodes  0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $hard_blocks} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set pins [list $iterm]
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [[$other getInst] getMaster] eq $diode} continue
-        if {[$iterm isInputSignal] == [$other isOutputSignal]} { lappend pins $other }
-      }
-      foreach pin $pins {
-        set key [$pin getId]
-        if {[dict exists $guarded $key]} continue
-        dict set guarded $key 1
-        set box  [$pin getBBox]
-        set cell [odb::dbInst_create $block $diode "edge_diode_$diodes"]
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr diodes
-      }
-    }
-  }
-  puts "route: $diodes diodes at hard block edges"
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 foreach {layer adjustment} $route_adjustments {

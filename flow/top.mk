@@ -15,7 +15,7 @@ TILE_VIEWS   := build/fdg_tile/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TILE_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fdg_tile_$(corner).lib)
 
-build/fdg_tile/stamps/views: build/fdg_tile/$(VIEW_SOURCE) flow/views.tcl \
+build/fdg_tile/stamps/views: build/fdg_tile/$(VIEW_SOURCE) flow/views.tcl flow/antenna_lef.py \
     flow/fdg_tile/settings.tcl constraints/fdg_tile_flow.sdc $(SHARED) FORCE
 	$(stamp)
 
@@ -25,9 +25,11 @@ $(TILE_VIEWS)/fdg_tile_%.lib: build/fdg_tile/stamps/views
 	$(fdg_tile_ENV) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$* \
 	  $(OPENROAD) -log build/fdg_tile/logs/views_$*.log flow/views.tcl
 
-# The slow session writes the abstract too
+# The slow session writes the abstract too, and the antenna figures of each
+# pin are then taken from the layout
 $(TILE_VIEWS)/fdg_tile.lef: $(TILE_VIEWS)/fdg_tile_slow_1p08V_125C.lib
-	@test -f $@
+	$(OPENROAD_PYTHON) flow/antenna_lef.py build/fdg_tile/$(VIEW_SOURCE) \
+	  $(TILE_VIEWS)/fdg_tile_bare.lef $@ > build/fdg_tile/logs/views_antenna.log
 
 .PHONY: tile-views
 tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
@@ -38,8 +40,10 @@ tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
 $(eval $(call level_flow,fdg,top,design.json,constraints/fdg_func.sdc))
 
 # The tiles are hard blocks from synthesis on, read through their views,
-# and the final stage merges the tile's own layout
+# and the final stage merges the tile's own layout. The floorplan reads the
+# abstract into the database that every later stage starts from.
 build/fdg/stamps/synth: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
+build/fdg/stamps/floorplan: $(TILE_VIEWS)/fdg_tile.lef
 build/fdg/stamps/final: build/fdg_tile/7_final.gds
 
 # ----------------------------------------------------------------------------
@@ -74,7 +78,7 @@ TOP_LIBS     := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/fdg_$(corner).lib)
 TOP_SDCS     := $(TOP_VIEWS)/fdg_func.sdc $(TOP_VIEWS)/fdg_shift.sdc
 HANDOFF      := build/handoff
 
-build/fdg/stamps/views: build/fdg/7_final.odb flow/views.tcl flow/fdg/settings.tcl \
+build/fdg/stamps/views: build/fdg/7_final.odb flow/views.tcl flow/antenna_lef.py flow/fdg/settings.tcl \
     constraints/fdg_func.sdc $(TILE_LIBS) $(SHARED) FORCE
 	$(stamp)
 
@@ -83,7 +87,8 @@ $(TOP_VIEWS)/fdg_%.lib: build/fdg/stamps/views
 	  $(OPENROAD) -log build/fdg/logs/views_$*.log flow/views.tcl
 
 $(TOP_VIEWS)/fdg.lef: $(TOP_VIEWS)/fdg_slow_1p08V_125C.lib
-	@test -f $@
+	$(OPENROAD_PYTHON) flow/antenna_lef.py build/fdg/7_final.odb \
+	  $(TOP_VIEWS)/fdg_bare.lef $@ > build/fdg/logs/views_antenna.log
 
 build/fdg/stamps/sdc: build/fdg/7_final.odb flow/sdc.tcl flow/fdg/settings.tcl \
     constraints/fdg_func.sdc constraints/fdg_shift.sdc $(SHARED) FORCE

@@ -114,9 +114,9 @@ close $file
 # The abstract carries the supply pins and is the same at every corner, so
 # the slow session writes it. Every layer that the level uses is closed
 # whole, because a placed level has no wires yet and its free tracks would
-# otherwise invite the top's router.
+# otherwise invite the top's router. It has no antenna figures yet.
 if {[string match slow_* $view_corner]} {
-  write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/${design_top}_bare.lef
 }
 
 puts "views: $design_top at $view_corner from [file tail $source_db]"
