@@ -58,6 +58,31 @@ def net_shapes(net):
                 layer = box.getTechLayer().getName()
                 shapes.setdefault(layer, []).append(
                     (x0 + box.xMin(), y0 + box.yMin(), x0 + box.xMax(), y0 + box.yMax()))
+
+    # The path iterator skips the router's patches (RECT in a DEF). Their
+    # layer and anchor point come from the decoder, and their offsets from
+    # the raw wire data, since the binding of getRect returns nothing.
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            offsets.append([wire.getData(index + k) for k in range(4)])
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    count = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            dx0, dy0, dx1, dy1 = offsets[count]
+            count += 1
+            shapes.setdefault(decoder.getLayer().getName(), []).append(
+                (point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+    if count != len(offsets):
+        sys.exit(f"antenna_lef: {count} patches decoded, {len(offsets)} in the wire of {net.getName()}")
     return shapes
 
 
@@ -129,8 +154,8 @@ def annotate(match):
     if layer is None or use is None:
         sys.exit(f"antenna_lef: pin {name} has no LAYER or USE line")
     annotated += 1
-    lines = "\n".join(antenna_lines(name, layer.group(1)))
-    body = body[:use.end()] + lines + "\n" + body[use.end():]
+    lines = "".join(line + "\n" for line in antenna_lines(name, layer.group(1)))
+    body = body[:use.end()] + lines + body[use.end():]
     return f"  PIN {name}\n{body}  END {name}\n"
 
 
