@@ -15,7 +15,7 @@ TILE_VIEWS   := build/fdg_tile/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TILE_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fdg_tile_$(corner).lib)
 
-build/fdg_tile/stamps/views: build/fdg_tile/$(VIEW_SOURCE) flow/views.tcl flow/antenna_lef.py \
+build/fdg_tile/stamps/views: build/fdg_tile/$(VIEW_SOURCE) flow/views.tcl \
     flow/fdg_tile/settings.tcl constraints/fdg_tile_flow.sdc $(SHARED) FORCE
 	$(stamp)
 
@@ -25,11 +25,16 @@ $(TILE_VIEWS)/fdg_tile_%.lib: build/fdg_tile/stamps/views
 	$(fdg_tile_ENV) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$* \
 	  $(OPENROAD) -log build/fdg_tile/logs/views_$*.log flow/views.tcl
 
-# The slow session writes the abstract too, and the antenna figures of each
-# pin are then taken from the layout
-$(TILE_VIEWS)/fdg_tile.lef: $(TILE_VIEWS)/fdg_tile_slow_1p08V_125C.lib
+# The abstract, with each pin's antenna figures taken from the layout
+build/fdg_tile/stamps/abstract: build/fdg_tile/$(VIEW_SOURCE) flow/abstract.tcl flow/antenna_lef.py \
+    flow/fdg_tile/settings.tcl $(SHARED) FORCE
+	$(stamp)
+
+$(TILE_VIEWS)/fdg_tile.lef: build/fdg_tile/stamps/abstract
+	$(fdg_tile_ENV) VIEW_SOURCE=$(VIEW_SOURCE) \
+	  $(OPENROAD) -log build/fdg_tile/logs/abstract.log flow/abstract.tcl
 	$(OPENROAD_PYTHON) flow/antenna_lef.py build/fdg_tile/$(VIEW_SOURCE) \
-	  $(TILE_VIEWS)/fdg_tile_bare.lef $@ > build/fdg_tile/logs/views_antenna.log
+	  $(TILE_VIEWS)/fdg_tile_bare.lef $@ > build/fdg_tile/logs/abstract_antenna.log
 
 .PHONY: tile-views
 tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
@@ -73,22 +78,38 @@ floorplan-check: build/fdg/4_place.odb build/fdg_tile/2_floorplan.odb
 # Hand-off views of the top
 # ----------------------------------------------------------------------------
 TOP_VIEWS    := build/fdg/views
-TOP_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
-TOP_LIBS     := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/fdg_$(corner).lib)
+TOP_MODELS   := slow_1p08V_125C_func fast_1p32V_m40C_func typ_1p20V_25C_func \
+                slow_1p08V_125C_shift fast_1p32V_m40C_shift
+TOP_LIBS     := $(foreach model,$(TOP_MODELS),$(TOP_VIEWS)/fdg_$(model)_late.lib $(TOP_VIEWS)/fdg_$(model)_early.lib)
 TOP_SDCS     := $(TOP_VIEWS)/fdg_func.sdc $(TOP_VIEWS)/fdg_shift.sdc
 HANDOFF      := build/handoff
 
-build/fdg/stamps/views: build/fdg/7_final.odb flow/views.tcl flow/antenna_lef.py flow/fdg/settings.tcl \
-    constraints/fdg_func.sdc $(TILE_LIBS) $(SHARED) FORCE
+model_mode   = $(lastword $(subst _, ,$(1)))
+model_corner = $(patsubst %_$(call model_mode,$(1)),%,$(1))
+
+# Timing models of each corner and mode, characterised on the routed top
+build/fdg/stamps/models: build/fdg/7_final.odb flow/timing_model.tcl flow/fdg/settings.tcl \
+    constraints/fdg_func.sdc constraints/fdg_shift.sdc $(TILE_LIBS) $(SHARED) FORCE
 	$(stamp)
 
-$(TOP_VIEWS)/fdg_%.lib: build/fdg/stamps/views
-	$(fdg_ENV) VIEW_SOURCE=7_final.odb VIEW_CORNER=$* \
-	  $(OPENROAD) -log build/fdg/logs/views_$*.log flow/views.tcl
+# One corner and mode in each session. The session writes the early file
+# with the late one.
+$(TOP_VIEWS)/fdg_%_late.lib: build/fdg/stamps/models
+	$(fdg_ENV) MODEL_CORNER=$(call model_corner,$*) MODEL_MODE=$(call model_mode,$*) MODEL_OUT=$(TOP_VIEWS) \
+	  $(OPENROAD) -log build/fdg/logs/model_$*.log flow/timing_model.tcl
 
-$(TOP_VIEWS)/fdg.lef: $(TOP_VIEWS)/fdg_slow_1p08V_125C.lib
+$(TOP_VIEWS)/fdg_%_early.lib: $(TOP_VIEWS)/fdg_%_late.lib
+	@test -f $@
+
+# The abstract, with each pin's antenna figures taken from the layout
+build/fdg/stamps/abstract: build/fdg/7_final.odb flow/abstract.tcl flow/antenna_lef.py \
+    flow/fdg/settings.tcl $(SHARED) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/fdg.lef: build/fdg/stamps/abstract
+	$(fdg_ENV) VIEW_SOURCE=7_final.odb $(OPENROAD) -log build/fdg/logs/abstract.log flow/abstract.tcl
 	$(OPENROAD_PYTHON) flow/antenna_lef.py build/fdg/7_final.odb \
-	  $(TOP_VIEWS)/fdg_bare.lef $@ > build/fdg/logs/views_antenna.log
+	  $(TOP_VIEWS)/fdg_bare.lef $@ > build/fdg/logs/abstract_antenna.log
 
 build/fdg/stamps/sdc: build/fdg/7_final.odb flow/sdc.tcl flow/fdg/settings.tcl \
     constraints/fdg_func.sdc constraints/fdg_shift.sdc $(SHARED) FORCE
@@ -119,10 +140,10 @@ handoff: top-views build/fdg/7_final.gds build/fdg_tile/7_final.gds
 	done
 	@ls -l $(HANDOFF)
 
-# The views in build/handoff against the routed top: the Liberty view of
-# each corner, and the abstract against the GDS and both netlists, which
-# is the same at every corner. Every check runs, and the target fails at
-# the end if any failed. It does not rebuild the views.
+# The views in build/handoff against the routed top: each timing model,
+# early and late together, and both abstracts against their GDS and
+# netlists. Every check runs, and the target fails at the end if any
+# failed. It does not rebuild the views.
 HANDOFF_CHECKS := build/checks/handoff
 HANDOFF_ENV    := LEVEL=fdg BUILD=build/fdg LIBERTY_OUT=$(HANDOFF_CHECKS)
 
@@ -130,16 +151,23 @@ HANDOFF_ENV    := LEVEL=fdg BUILD=build/fdg LIBERTY_OUT=$(HANDOFF_CHECKS)
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=""; \
-	for corner in $(TOP_CORNERS); do \
-	  echo "=== liberty_$$corner"; \
-	  env $(HANDOFF_ENV) LIBERTY_CORNER=$$corner LIBERTY_VIEW=$(HANDOFF)/fdg_$$corner.lib \
+	for model in $(TOP_MODELS); do \
+	  mode=$${model##*_}; corner=$${model%_*}; \
+	  echo "=== liberty_$$model"; \
+	  env $(HANDOFF_ENV) LIBERTY_CORNER=$$corner LIBERTY_MODE=$$mode \
+	    LIBERTY_LATE=$(HANDOFF)/fdg_$${model}_late.lib LIBERTY_EARLY=$(HANDOFF)/fdg_$${model}_early.lib \
 	    LIBERTY_SPEF=$(HANDOFF)/fdg_$$corner.spef timeout 1800 \
-	    $(OPENROAD) -log $(HANDOFF_CHECKS)/liberty_$$corner.log scripts/liberty_check.tcl \
-	    || failed="$$failed liberty_$$corner"; \
+	    $(OPENROAD) -log $(HANDOFF_CHECKS)/liberty_$$model.log scripts/liberty_check.tcl \
+	    || failed="$$failed liberty_$$model"; \
 	done; \
 	echo "=== lef"; \
 	timeout 600 $(PYTHON_EXE) scripts/lef_check.py --lef $(HANDOFF)/fdg.lef --gds $(HANDOFF)/fdg.gds \
-	  --netlist $(HANDOFF)/fdg_logical.v --physical $(HANDOFF)/fdg_physical.v || failed="$$failed lef"; \
+	  --netlist $(HANDOFF)/fdg_logical.v --physical $(HANDOFF)/fdg_physical.v \
+	  --tile-lef $(TILE_VIEWS)/fdg_tile.lef || failed="$$failed lef"; \
+	echo "=== tile_lef"; \
+	timeout 600 $(PYTHON_EXE) scripts/lef_check.py --level fdg_tile --lef $(TILE_VIEWS)/fdg_tile.lef \
+	  --gds build/fdg_tile/7_final.gds --netlist $(HANDOFF)/fdg_tile_logical.v \
+	  --physical $(HANDOFF)/fdg_tile_physical.v || failed="$$failed tile_lef"; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every check passed"
 

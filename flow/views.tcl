@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract LEF and Liberty of one level at one corner
+# views.tcl : Liberty view of one level at one corner
 # ============================================================================
 
 source flow/kit.tcl
@@ -107,16 +107,21 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 regsub {(\n\s*nom_voltage[^\n]*\n)} $text "\\1$voltages" text
+
+# Leakage of the level at this corner, from its power analysis, so that a
+# view of the top counts the level's cells in
+set leakage_watts [lindex [sta::design_power [sta::cmd_scene]] 2]
+if {![regexp {leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW)"?} $text -> unit]} {
+  utl::error FLW 34 "views: the model gives no leakage power unit"
+}
+set leakage [expr {$leakage_watts / [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3} $unit]}]
+set cell_start [string first "cell (\"$design_top\") \{\n" $text]
+if {$cell_start < 0} { utl::error FLW 35 "views: cell $design_top not found in the model" }
+set line_end [string first "\n" $text $cell_start]
+set text [string replace $text $line_end $line_end \
+  "\n    cell_leakage_power : [format %.3f $leakage];\n"]
 set file [open $model w]
 puts -nonewline $file $text
 close $file
-
-# The abstract carries the supply pins and is the same at every corner, so
-# the slow session writes it. Every layer that the level uses is closed
-# whole, because a placed level has no wires yet and its free tracks would
-# otherwise invite the top's router. It has no antenna figures yet.
-if {[string match slow_* $view_corner]} {
-  write_abstract_lef -bloat_occupied_layers $views/${design_top}_bare.lef
-}
 
 puts "views: $design_top at $view_corner from [file tail $source_db]"
