@@ -1,7 +1,8 @@
-# Gives the 1 fF point of cfg_ack's rising clock-to-output arc the value of
-# the table's next point (93.6 fF), 0.12 ns later at slow_1p08V_125C, which
-# is twice the tolerance of scripts/liberty_check.tcl. Apply it to a copy:
-#   sed -f tests/cases/liberty_shifted_point.sed build/handoff/fdg_slow_1p08V_125C.lib
-/pin("cfg_ack")/,/pin("cfg_req")/{
-  /cell_rise/,/values/s/values("\([0-9.]*\),\([0-9.]*\),/values("\2,\2,/
+# Gives the 20 fF column of cfg_ack's rising clock-to-output table the
+# values of the 93.6 fF column, about 0.1 ns later at slow_1p08V_125C and
+# many times the tolerance of scripts/liberty_check.tcl. The check reads
+# this arc at the SDC's load of 20 fF. Apply it to a copy of a late view:
+#   sed -f tests/cases/liberty_shifted_point.sed fdg_slow_1p08V_125C_func_late.lib
+/pin ("cfg_ack")/,/pin ("cfg_rdata\[31\]")/{
+  /cell_rise/,/);/s/"\([^,]*\), \([^,]*\), \([^,]*\), \([^,]*\),/"\1, \2, \4, \4,/
 }
