@@ -72,6 +72,46 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Drivers of macro pins
+# ----------------------------------------------------------------------------
+# The SRAMs' pins lie on one long edge. A buffer that repair placed beyond
+# a macro's end reaches its pin only around the macro, which took 1.6 mm of
+# wire for 0.5 mm of distance on run 11 and broke the SRAM's input slew
+# limit. A buffer that drives nothing but a macro pin over its slew limit
+# is therefore moved to the first row beyond the halo opposite the pin, so
+# that the long way falls to the net into the buffer, against a standard
+# cell's limit.
+set block      [ord::get_db_block]
+set um         [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved      [dict create]
+hold_scan_enables
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+free_scan_enables
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set macro [$iterm getInst]
+  set net   [$iterm getNet]
+  if {![[$macro getMaster] isBlock] || [llength [$net getITerms]] != 2} continue
+  set driver [lindex [lsearch -all -inline -not -exact [$net getITerms] $iterm] 0]
+  set cell   [$driver getInst]
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || [$cell getPlacementStatus] ne "PLACED"} continue
+
+  set pin_box   [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$cell getMaster] getWidth] / 2}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] - int($macro_halo * $um) - $row_height}]
+  } else {
+    set y [expr {[$macro_box yMax] + int($macro_halo * $um)}]
+  }
+  $cell setLocation $x $y
+  dict set moved [$cell getName] 1
+  puts "eco: [$cell getName] moved beside $name"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Design rules first, with no wire length limit and no margins, so that
@@ -92,11 +132,12 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffe
 free_scan_enables
 repair_timing -hold -hold_margin $hold_margin
 
-# Only the new and resized cells move in legalisation
+# Only the new, resized and moved cells move in legalisation
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict exists $moved $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
@@ -104,7 +145,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
-set block   [ord::get_db_block]
 set after   [net_pins]
 set changed 0
 foreach net [$block getNets] {
