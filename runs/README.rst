@@ -186,3 +186,25 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 (sign-off drc)
      - as run 09, byte for byte
      - 08
+   * - 11
+     - top
+     - 81e7d99
+     - sign-off
+     - +0.184 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 2,695,517 with macros (flow, route stage); 570,950 own cells (sign-off)
+     - 11
+   * - 12
+     - both
+     - 81e7d99
+     - sign-off, from a clean checkout
+     - +0.184 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - as run 11, byte for byte
+     - 11

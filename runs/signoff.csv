@@ -2,20 +2,20 @@ name,figure,value
 fdg,bench_delays_per_cycle,8
 fdg,bench_stream_end_ns,35471.5
 fdg,bench_stream_start_ns,33193.9
-fdg,cell_area_um2,580405
+fdg,cell_area_um2,570950
 fdg,core_area_um2,4.49049e+06
 fdg,die_area_um2,4.5328e+06
 fdg,excepted_endpoints,1980
 fdg,exceptions,19
-fdg,hold_slack_ns,0.046765
+fdg,hold_slack_ns,0.047913
 fdg,max_delays_ns,7.14
 fdg,multicycles,3
 fdg,period_ns,7.14
-fdg,power_mw,236.245
-fdg,setup_slack_ns,0.225658
+fdg,power_mw,236.304
+fdg,setup_slack_ns,0.184024
 fdg,synth_cells,17067
 fdg,timed_endpoints,17474
-fdg,wire_length_um,3.80231e+06
+fdg,wire_length_um,3.79405e+06
 fdg_tile,bench_delays_per_cycle,2
 fdg_tile,bench_stream_end_ns,2638.2
 fdg_tile,bench_stream_start_ns,353.4
