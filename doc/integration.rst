@@ -15,8 +15,8 @@ section 8. The ports and their behaviour are given in Pumori-FDG
 focal-delay generator interface, section 2.
 
 The origin is the south-west corner of the die, and every position below is
-in um from it. The figures of this document come from run 09, the build of the
-frozen RTL that the views were written from.
+in um from it. The figures of this document come from run 12, the release
+build of the frozen RTL that the views were written from.
 
 1.1 Layers
 ----------
@@ -110,41 +110,43 @@ and both run at 25 MHz in scan shift (specification, section 5.1). They enter
 on Metal3 on the west edge, at y 399.42 and 403.62, and the block's own trees
 start at the pins.
 
-The insertion delays below are those of run 09. First sink and Last
-register are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-for a rising edge, which ``scripts/liberty_check.tcl`` confirms on the routed
-top, with each tile's clock pin counted at its arrival plus the tile view's
-own insertion delay. The mean is taken over the top's own registers as the
-views are written (no derate, no port driver).
+The insertion delays below are those of run 12. First sink and Last
+register are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` for a rising edge at a clock transition of 0.0966
+ns, with the block's derate (early on the first sink, late on the last
+register), each tile's clock pin counted at its arrival plus the tile
+view's own insertion delay. The mean is that of the SDC's
+``mean_clock_arrival`` over the top's own registers, timed as the models
+are written but without derate (no port driver, no source latency).
 
-.. list-table:: Clock insertion, run 09
+.. list-table:: Clock insertion, run 12
    :header-rows: 1
 
    * - Port
      - Corner
-     - First sink (ns)
-     - Last register (ns)
+     - First sink, early (ns)
+     - Last register, late (ns)
      - Mean (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 3.252
-     - 4.029
-     - 3.579
+     - 3.126
+     - 4.359
+     - 3.598
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.415
-     - 1.729
-     - 1.526
+     - 1.370
+     - 1.881
+     - 1.532
    * - ``clk_cfg``
      - slow_1p08V_125C
-     - 0.975
-     - 1.247
-     - 1.142
+     - 1.006
+     - 1.368
+     - 1.169
    * - ``clk_cfg``
      - fast_1p32V_m40C
-     - 0.409
-     - 0.547
-     - 0.477
+     - 0.432
+     - 0.614
+     - 0.484
 
 The tiles' clock pins are fed about 1.6 ns (slow) and 0.6 ns (fast) ahead
 of the top's registers, so that the tiles' own trees end with them
@@ -152,7 +154,7 @@ of the top's registers, so that the tiles' own trees end with them
 sink with the mean above as its insertion delay, and the registers that
 exchange data with the block (the beamformer's, the transmit controller's
 and the chip's register-port logic) must be balanced to it. The port
-registers lie within 0.30 ns of the mean at slow and 0.10 ns at fast.
+registers lie within 0.34 ns of the mean at slow and 0.11 ns at fast.
 
 5 Port budgets
 ==============
@@ -262,7 +264,7 @@ that run side by side for over 50 um, which nothing of the block touches.
 
 The specification's static drop of 3% per rail is shared between the block's
 levels, 1.5% in the tile and 1.5% at the top, counted from the TopMetal1
-straps. The chip's own drop to the straps is outside that share. Run 09
+straps. The chip's own drop to the straps is outside that share. Run 12
 measured 0.33% (3.94 mV) at the top and 0.26% in the tile, 0.59% together,
 at 236 mW over the workload's stream at typical. That is about 197 mA from
 1.2 V, or 4.6 mA for each strap.
@@ -300,9 +302,9 @@ host sets ``run`` (interface, section 4.3).
 The block has 56 scan chain pairs, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 15 are the top's, and chains 16 + 10t to
 25 + 10t are the ten chains of tile ``u_tile<t>``. The lengths below are
-those of run 09.
+those of run 12.
 
-.. list-table:: Scan chains, run 09
+.. list-table:: Scan chains, run 12
    :header-rows: 1
 
    * - Ports
@@ -346,23 +348,24 @@ routing blockage at the chip.
 10 Views
 ========
 
-``make handoff`` writes the views into ``build/handoff``.
+``make handoff`` writes the views into ``build/handoff``. Every figure of
+this section comes from the views of run 12, the release build.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - File
      - Content
-     - Corners
+     - Corners and modes
    * - ``fdg.gds``
      - Layout with the tiles and the kit's SRAM layouts merged, top cell ``fdg``, nothing on TopVia2 or TopMetal2
      -
    * - ``fdg.lef``
-     - Abstract with the pins, the supply straps and obstructions up to TopMetal1
+     - Abstract with the pins, the supply straps, obstructions up to TopMetal1 and the antenna figures of every signal pin
      -
-   * - ``fdg_slow_1p08V_125C.lib``, ``fdg_fast_1p32V_m40C.lib``
-     - Timing model of the block, written one corner a session
-     - slow, fast
+   * - ``fdg_<corner>_<mode>_late.lib``, ``fdg_<corner>_<mode>_early.lib``
+     - Timing model of the block with the block's 5% derate, read as the maximum and the minimum library of one corner
+     - func at slow, typical and fast, shift at slow and fast
    * - ``fdg_logical.v``
      - Netlist without fill cells and supply pins, for timing and simulation
      -
@@ -385,77 +388,250 @@ routing blockage at the chip.
 The extraction rules of the kit are nominal, and the slow and fast copies of
 each SPEF scale every capacitance by 1.12 and 0.88.
 
-10.1 Checks of the views
+10.1 Timing models
+------------------
+
+The models are characterised on the routed top by
+``flow/timing_model.tcl``, one corner and mode in each session. The
+installed ``write_timing_model`` of OpenSTA is not used for them, because it
+sets the derating factors aside while it writes. Its view of run 10 came out
+the same, apart from the library name, with and without the SDC's derates,
+and it holds setup and hold as single values and one clock-to-output value,
+the late one, against load only.
+
+The session reads the mode's SDC with its derates and without its drivers,
+loads, port budgets, clock uncertainty and source latency, and sweeps the
+port transitions and output loads. Setup is taken from late data and the
+early capture clock, hold from early data and the late capture clock, as the
+block's sign-off applies the derate. Both files of a pair hold the same
+constraints and clock insertion, and they differ in the clock-to-output
+arcs, which are late in the ``_late`` file and early in the ``_early``
+file. The chip reads them as one corner's maximum and minimum library, for
+example ``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, and
+reads one mode at a time, since the two modes' libraries name the same
+cell.
+
+The arcs already hold the block's 5% derate. The chip must therefore not
+derate the block's instance again, for example with
+``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on it.
+
+.. list-table:: Table axes of the models
+   :header-rows: 1
+
+   * - Arc
+     - First index
+     - Second index
+   * - Setup and hold (``setup_rising``, ``hold_rising``)
+     - Clock port transition
+     - Data port transition
+   * - Clock to output (``rising_edge``), with the output transition
+     - Clock port transition
+     - Output load
+   * - Clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - Clock port transition
+     -
+
+The transitions run from 0.01 to 2.5074 ns, the kit's maximum transition at
+slow, through the kit's own breakpoints 0.0186, 0.0966, 0.174, 0.3294 and
+1.263 ns. The loads run from 1 to 300 fF through 10, 20, 93.6, 156 and 259.2
+fF. An ``sg13g2_buf_4`` gives 0.01 to 0.19 ns at the inputs, and the SDC's
+loads of 10 and 20 fF are points of the grid. The inputs carry a
+``max_transition`` of 2.5074 ns, and the outputs a ``max_capacitance`` of 0.3
+pF, the kit's default, since the SDC sets none.
+
+The derate moves the port figures as below, read at the grid point of
+0.0966 ns on both transitions and 10 fF (20 fF on ``cfg_rdata``), for a
+rising edge.
+
+.. list-table:: Port figures with and without the derate, run 12, ns
+   :header-rows: 1
+
+   * - Arc
+     - Slow, derated
+     - Slow, without
+     - Fast, derated
+     - Fast, without
+   * - ``cmd_data[0]`` setup
+     - -2.493
+     - -2.723
+     - -1.063
+     - -1.162
+   * - ``cmd_data[0]`` hold
+     - 3.093
+     - 2.861
+     - 1.332
+     - 1.231
+   * - ``cfg_wdata[0]`` setup
+     - -0.076
+     - -0.177
+     - -0.008
+     - -0.052
+   * - ``scan_en`` setup to ``clk_core``
+     - 4.747
+     - 4.190
+     - 1.625
+     - 1.405
+   * - ``dly_data[0]`` clock to output, late
+     - 4.977
+     - 4.740
+     - 2.168
+     - 2.065
+   * - ``dly_data[0]`` clock to output, early
+     - 4.443
+     - 4.677
+     - 1.924
+     - 2.026
+   * - ``cfg_rdata[0]`` clock to output, late
+     - 2.564
+     - 2.442
+     - 1.064
+     - 1.013
+   * - ``cfg_rdata[0]`` clock to output, early
+     - 2.285
+     - 2.405
+     - 0.942
+     - 0.991
+
+Each model carries the block's leakage at its corner (``cell_leakage_power``),
+taken from the power analysis of the routed top with the SRAMs and tiles by
+their own views: 113 uW at slow, 24.3 uW at typical and 52.4 uW at fast.
+
+10.2 Antenna figures of the abstract
+------------------------------------
+
+Every signal pin of ``fdg.lef`` carries the antenna figures of the block's
+side of its net, written by ``flow/antenna_lef.py`` from the routed
+database in the LEF 5.8 syntax. These are the gate area of the cell inputs
+on the net (``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``), the diffusion
+area of its drivers and diodes (``ANTENNADIFFAREA``), both on the pin's
+layer, and the net's own metal and cut area inside the block on each layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). Every input port
+drives a buffer or delay cell next to its pin, and every output is driven
+by one. The gate areas therefore lie between 0.1092 and 1.4508 um2, and
+every output has the 1.4136 um2 of diffusion of its ``sg13g2_buf_4``.
+
+The tile's abstract carries the same figures, so that the top's antenna
+repair sees the gates behind each tile pin. In release 1.0 a diode stood
+beside every tile pin instead, 1,908 of the top's 2,004. Release 1.1 has
+149 diodes in the top, placed by the repair where a net needed one, and 3
+in each tile. The antenna checks of the flow and of sign-off pass at both
+levels.
+
+10.3 Checks of the views
 ------------------------
 
-``make handoff-check`` runs two checks on ``build/handoff`` and fails if
-either fails. It does not rebuild the views.
+``make handoff-check`` runs the checks below on ``build/handoff`` and
+fails if any fails. It does not rebuild the views.
 
-``scripts/liberty_check.tcl`` runs at slow and at fast. It reads the view as
-text and stops on any group or timing attribute that it does not know. It
-times the routed top with the corner's SPEF and the functional SDC, read as
-the views read it, without driving cells, derates or source latency and with
-both scan enables free. Every port of either side must be on the other, and
-every input setup and hold constraint, clock-to-output delay and clock
-insertion of the view must match the block's own figure within the
-tolerance. A clock-to-output arc is read at the table point nearest the
-SDC's load, and an input constraint is a single value.
+``scripts/liberty_check.tcl`` checks each pair of models against the routed
+top, timed with the corner's SPEF and the mode's SDC with its derates. It
+reads the models as text and stops on any group or attribute that it does
+not know. Every port of either side must be on the other. Every setup and
+hold constraint, clock-to-output delay and clock insertion is compared
+with the block's own figure, the late file's on setup and late
+clock-to-output and the early file's on hold and early clock-to-output.
+The table is interpolated at the point compared, at the transition that an
+``sg13g2_buf_4`` gives at each port and at 0.1353 ns on the clock and
+0.0576 ns on the data, between grid points, with the outputs at the SDC's
+load and midway to the next load point.
 
-The tolerance is 60 ps. The SDC's budgets count from the mean register
-arrival and the views from the clock port, but each figure is taken from its
-own path, from the arrival at the port to the capture clock pin, so that
-reference cancels. What remains is the load. The views' load tables start at
-1 fF and the SDC loads the outputs with 10 fF (20 fF on ``cfg_*``), so an arc
-is read 9 fF below the block's load. The steepest first step of the tables,
-5.6 ns/pF on ``dly_data`` at slow, gives 50 ps over those 9 fF, and the
-curvature of the delay between table points adds up to 5 ps.
+The tolerance is 8 ps, what interpolation leaves. Within a table cell of
+widths h1 and h2 the error of bilinear interpolation is at most
+(h1\ :sup:`2` \|f11\| + h2\ :sup:`2` \|f22\|) / 8, with each second
+derivative taken as the larger second difference at the cell's two ends.
+Over the cells that a chip uses (transitions below 0.3294 ns and loads below
+93.6 fF) the largest such bound was 7.5 ps in the views of run 10
+(``dly_data[44]``, rising clock-to-output at slow) and is 7.3 ps in those
+of run 12 (``dly_data[144]``), and the values are rounded to 0.005 ps. The
+check also fails where any table bends more than the tolerance within
+those cells.
 
-``scripts/lef_check.py`` compares the abstract with the GDS and both
-netlists. Every port of the logical netlist, and every port with the
-supplies of the physical one, must be a pin of the abstract, with its shape
-and label on the same layer in the GDS. The pins must follow the plan of
-section 2, the size must equal the frozen die and the GDS boundary, no pin
-or obstruction may lie above TopMetal1, and the GDS may hold nothing on
-TopVia2 or TopMetal2 at any level of its hierarchy.
+``scripts/lef_check.py`` compares each abstract with its GDS and netlists.
+Every port of the logical netlist, and every port with the supplies of the
+physical one, must be a pin, with its shape and label on the same layer in
+the GDS, and nothing may lie above the level's highest layer. The gate and
+diffusion areas of each pin are recomputed from the logical netlist and
+the cell abstracts of the kit, the SRAMs and the tile, and the metal and cut
+areas from the top cell's own wiring in the GDS, each within the rounding
+of the written figure. On the top the pins must also follow the plan of
+section 2, the size must equal the frozen die and the GDS boundary, and
+the GDS may hold nothing on TopVia2 or TopMetal2 at any level of its
+hierarchy. The tile's abstract is checked with the generic rules, up to
+Metal5.
 
-On run 09's views both checks pass. The Liberty check compares 960 arcs at
-each corner, the worst 29 ps off at slow (``cfg_rdata[1]``, rising) and 12
-ps at fast, with every input and insertion figure within 0.1 ps. The
-abstract check finds 399 pins, 166 north, 34 south, 197 west and the two
-supplies with 86 straps. Each check fails on its case in ``tests/cases``
-(``liberty_shifted_point.sed`` and ``lef_pin_on_topmetal2.sed``).
+.. list-table:: Checks of the views, run 12
+   :header-rows: 1
 
-10.2 What the views leave out
+   * - Check
+     - Compared
+     - Worst difference
+     - Result
+   * - Models, func at slow
+     - 7,040 figures
+     - 4.8 ps (``cfg_rdata[1]``, late clock to output)
+     - Pass
+   * - Models, func at typical
+     - 7,040 figures
+     - 3.4 ps (``cfg_rdata[1]``)
+     - Pass
+   * - Models, func at fast
+     - 7,040 figures
+     - 3.5 ps (``cfg_rdata[1]``)
+     - Pass
+   * - Models, shift at slow
+     - 7,264 figures
+     - 4.8 ps (``cfg_rdata[1]``)
+     - Pass
+   * - Models, shift at fast
+     - 7,264 figures
+     - 3.5 ps (``cfg_rdata[1]``)
+     - Pass
+   * - Abstract of the top
+     - 399 pins, antenna figures of 397
+     - 0 um2
+     - Pass
+   * - Abstract of the tile
+     - 245 pins, antenna figures of 243 (``test_mode`` reaches no cell)
+     - 0 um2
+     - Pass
+
+Each check fails on its cases in ``tests/cases``: a moved table point
+(``liberty_shifted_point.sed``, ``liberty_shifted_setup.sed``), a late model
+written without derates (``liberty_no_derate.sed``), and in the abstracts a
+changed gate or metal area, removed antenna lines, a diffusion area on the
+wrong layer, an unknown antenna statement and a pin on TopMetal2
+(``lef_*.sed``).
+
+10.4 What the views leave out
 -----------------------------
 
-The timing views are abstract, and the chip must cover the following items
-itself. The figures are the largest changes of the block's own port figures
-measured on run 07c at slow and at fast, and not measured again on run 09.
+The following items remain for the chip to cover. The figures are measured
+on the views of run 12.
 
-.. list-table:: Limits of the timing views
+.. list-table:: Limits of the views
    :header-rows: 1
 
    * - Item
-     - Effect at slow, fast
+     - Effect
      - At the chip
-   * - No OCV. The block's 5% derate is not in the arcs
-     - Constraints of ``cmd_*`` later by 0.39, 0.16 ns, of ``cfg_*`` by 0.20, 0.08 ns, ``scan_en`` setup by 0.54, 0.22 ns. Clock to output of ``dly_*`` later by 0.30, 0.12 ns
-     - Derate the arcs and keep that margin on the setup and hold constraints
-   * - Ideal input transition, since the views are written without drivers
-     - With ``sg13g2_buf_4`` at the ports, ``scan_in`` hold earlier by up to 0.20, 0.06 ns, ``scan_en`` setup later by 0.10, 0.03 ns, other inputs within 0.03, 0.01 ns
-     - Drive the inputs at least as strongly, or keep the margin
-   * - Written from mode func only
-     - No setup arc at ``scan_in``, whose setup the functional SDC leaves to the shift mode
-     - Time scan shift with the netlists, the SPEF and ``fdg_shift.sdc``
-   * - One value per clock-to-output arc, the late one
-     - Each output is driven by one register, so early and late differ only by the derate
-     - Apply the chip's early derate for hold at the neighbours
-   * - No antenna data in the abstract
-     - The chip's antenna check cannot see the gate area behind an input pin
-     - Check the nets into the block with the physical netlist
-   * - No typical view
-     - Power and typical timing are not modelled
-     - Take the block's power from section 6
+   * - Coarser interpolation above 0.3294 ns, between the grid points 0.3294, 1.263 and 2.5074 ns
+     - Bound of up to 67 ps on a constraint (``rst_cfg_n`` setup, slow; 35 ps at fast) and 37 ps on a clock-to-output (``cfg_ack``, slow), against 7.3 ps below 0.3294 ns and 93.6 fF and 5.9 ps on loads above 93.6 fF. Nothing is compared there
+     - Keep the port transitions below 0.33 ns, or keep that margin
+   * - A flat 5% derate, as the block is signed off
+     - No depth or distance dependence, and no statistical variation
+     - Do not derate the block's arcs again
+   * - One library pair for each mode
+     - The func and shift libraries name the same cell with different arcs (``scan_in`` setup exists in shift only)
+     - Read one mode's pair at a time
+   * - Reset pins modelled by the SDC's bound
+     - ``rst_core_n`` and ``rst_cfg_n`` carry setup and hold arcs for the 7.14 ns bound to the first synchroniser stage, not recovery or removal checks
+     - Treat the resets as asynchronous, within that bound
+   * - Leakage only
+     - No internal or switching power in the models
+     - Take the block's power from section 6, 236 mW at typical over the workload's stream
+   * - No cumulative antenna ratio in the abstract
+     - Pins carry partial areas, not ``ANTENNAMAXAREACAR``. The largest port net inside the block holds 123 um2 of metal (``clk_cfg``, behind 1.45 um2 of gate)
+     - Add the partial areas to the chip's wire
 
 11 Estimates
 ============
@@ -468,9 +644,9 @@ only, and are therefore estimates.
 
    * - Figure
      - Rests on
-   * - Power of 226 mW, about 44 mW of it in the SRAMs
+   * - Power of 236 mW, about 44 mW of it in the SRAMs
      - The SRAMs' Liberty power tables at typical, and power analysed at typical only
-   * - Static drop of 0.31% at the top
+   * - Static drop of 0.33% at the top
      - SRAM currents from their Liberty views, with the drop stopping at the SRAMs' Metal4 supply pins
    * - Timing at fast_1p32V_m40C on paths through an SRAM
      - The SRAMs' fast views, characterised at -55 C and not at -40 C

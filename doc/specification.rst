@@ -690,7 +690,7 @@ strip, so the tile is given 3.5 ns of each period at its ports.
 The plan estimates 15,500 cells for each tile and 16,000 for the top's own
 logic, 78,000 in all. The counts below are taken by ``scripts/cell_counts.tcl``
 from the synthesised netlist of the frozen RTL and from the final databases
-of run 09 (the tile is that of run 05, rebuilt unchanged). The top's own
+of run 12 (the tile is that of run 05, rebuilt unchanged). The top's own
 cells exclude the four tiles and ten SRAMs, and no count includes fill.
 
 .. list-table:: Cell counts by kind
@@ -731,7 +731,7 @@ cells exclude the four tiles and ten SRAMs, and no count includes fill.
      - 859
      - 0
      - 7,503
-     - 9,122
+     - 9,111
    * - Register copies and their inverters
      - 0
      - 18
@@ -749,19 +749,19 @@ cells exclude the four tiles and ten SRAMs, and no count includes fill.
      - 136
      - 0
      - 0
-     - 632
+     - 683
    * - Antenna diodes
      - 0
      - 3
      - 0
      - 0
-     - 2,004
+     - 149
    * - Total
      - 13,714
      - 16,509
      - 17,067
      - 29,199
-     - 35,777
+     - 33,962
 
 The top grows from 17,067 synthesised cells to 29,199 placed, for these
 reasons. Every tied pin gets a tie cell of its own from the floorplan on
@@ -772,9 +772,9 @@ copies 23 registers of large fanout (181 copies and their inverters).
 Synthesis' 1,167 mapping buffers are removed. After placement the clock tree
 adds 2,257 buffers (the trunk, the group roots, the pad buffers of the
 balance and the tree builder's subtrees) and 66 copies of clock gates, and
-routing, repair and the ECO stage add 1,619 repair buffers, 632 hold
-buffers and 2,004 antenna diodes, 1,908 of them beside the tiles' pins. The
-block holds 35,777 + 4 x 16,509 = 101,813 cells.
+routing, repair and the ECO stage add 1,608 repair buffers, 683 hold
+buffers and 149 antenna diodes where a net needs one. The block holds
+33,962 + 4 x 16,509 = 99,998 cells.
 
 ``LANES`` = 2 comes nearest the plan (71,428 against 78,000). With one lane a
 tile would hold about half the cells and the top would lose half its banks
