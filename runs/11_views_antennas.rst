@@ -172,6 +172,11 @@ bench,size,placement,routing,power,slack,constrained,exceptions --record``.
      - 60 ps, nearest point, 960 arcs a corner
      - 8 ps, interpolated, 7,040 figures a corner in func
 
+Every case in ``tests/cases`` was applied again to run 12's models and
+abstracts, and each check fails on each. The setup-point case had held
+run 10's value and changed nothing in run 12's view, so it now holds run
+12's.
+
 Not checked
 ===========
 
@@ -179,8 +184,15 @@ Not checked
   area but not its partial metal area, so the tile's own wire behind a pin
   does not count toward the top's ratios. Sign-off's antenna check reads
   the flat GDS and passes.
-- The strict antenna deck of the sign-off notes (a driver counted only
-  where a lower metal joins it) was not run.
+- The kit's antenna deck, made stricter as the sign-off command's notes
+  describe (a diffusion counts only where a lower metal joins it to the
+  gate), is not a check of the project. It was run once on both tops'
+  GDS as a measurement, in 13.5 minutes each. Release 1.0 (run 10) has 5
+  gates over the ratio of 200, the worst at 326 (x 2,241, y 617 um, at
+  the south edge of a tile). Release 1.1 (run 12) has 6, the worst at 219
+  (x 2,272, y 605 um), within the 220 that those notes let stand. Four of
+  release 1.0's five and four of release 1.1's six lie just inside a
+  tile's south edge, behind a tile input.
 - The views' interpolation outside the region a chip uses is not compared
   (integration notes, section 10.4).
 - The tiles' own insertion delay is derated like a cell delay by the model
