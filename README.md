@@ -116,7 +116,8 @@ Open:
 - OpenROAD's antenna repair takes a tile pin's gate and diffusion area but
   not its partial metal area, so the tile's own wire behind a pin does not
   count toward the top's ratios. Sign-off's antenna check, which reads the
-  flat GDS, passes.
+  flat GDS, passes, and the kit's deck made stricter puts the worst gate
+  at a ratio of 219 against 326 in release 1.0 (run record 11).
 - The top's clock tree spreads more once extracted (0.81 ns at slow in run
   12) than on the flow's clock estimate it was balanced on (0.10 ns),
   because the estimate reads the tree's wires slower than extraction and
