@@ -54,7 +54,7 @@ set flop_master     {sg13g2_df* sg13g2_dl*}
 
 # Names given by the clock tree builder, by repair_design and repair_timing
 # (gate clones included), by clone.tcl, and by Yosys to the cells it maps
-set tree_name       {^(clkbuf|clkload|delaybuf)}
+set tree_name       {^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk)}
 set hold_name       {^hold[0-9]+$}
 set repair_name     {^(rebuffer|split|wire|max_length|place|fanout|load_slew|input|output|clone)[0-9]+$}
 set clone_name      {_clone[0-9]+(_inverter)?$}
@@ -137,4 +137,89 @@ if {[llength $unclassified]} {
   puts "cell_counts: FAIL, [llength $unclassified] cells in no class:"
   foreach entry [lrange $unclassified 0 19] { puts "  $entry" }
   exit 1
+}
+
+# ----------------------------------------------------------------------------
+# By unit
+# ----------------------------------------------------------------------------
+# Asked for with CELL_UNITS=1. A cell named in the hierarchy keeps its unit.
+# A flat cell takes the unit of its output net, or else the most common unit
+# of the cells on its nets, repeated until nothing changes.
+if {[info exists ::env(CELL_UNITS)] && $::env(CELL_UNITS)} {
+
+  proc unit_of_name {name} {
+    set name [string map {\\ {}} $name]
+    regsub {^(clkbuf|clkload|delaybuf)(_[0-9]+)+_} $name {} name
+    set parts [split $name .]
+    if {[llength $parts] < 2} { return "" }
+    set first [lindex $parts 0]
+    if {[string match g_lane* $first]} { return "$first.[lindex $parts 1]" }
+    if {[string match g_gate* $first]} { return g_gate }
+    return $first
+  }
+
+  set units [dict create]
+  set flat {}
+  foreach inst [$block getInsts] {
+    set class [class_of $inst]
+    if {$class in {physical ""}} continue
+    set unit [unit_of_name [$inst getName]]
+    if {$unit eq "" && $class eq "macro"} { set unit [$inst getName] }
+    if {$unit eq ""} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set unit [unit_of_name [[$iterm getNet] getName]]
+          break
+        }
+      }
+    }
+    if {$unit eq ""} { lappend flat $inst } else { dict set units $inst $unit }
+  }
+
+  for {set pass 0} {$pass < 50 && [llength $flat]} {incr pass} {
+    set left {}
+    foreach inst $flat {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $units $neighbour]} {
+            dict incr votes [dict get $units $neighbour]
+          }
+        }
+      }
+      if {[dict size $votes]} {
+        dict set units $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      } else {
+        lappend left $inst
+      }
+    }
+    if {[llength $left] == [llength $flat]} break
+    set flat $left
+  }
+
+  set unit_counts [dict create]
+  dict for {inst unit} $units { dict incr unit_counts "$unit [class_of $inst]" }
+  foreach inst $flat { dict incr unit_counts "(none) [class_of $inst]" }
+
+  set unit_names [lsort -unique [lmap key [dict keys $unit_counts] {lindex [split $key " "] 0}]]
+  set shown {}
+  foreach {class title} $classes {
+    if {$class ni {physical}} { lappend shown $class }
+  }
+  puts ""
+  puts "cells of $design_top by unit"
+  puts [format "%-16s [join [lrepeat [llength $shown] %9s]] %9s" unit {*}$shown total]
+  foreach unit $unit_names {
+    set row {}
+    set total 0
+    foreach class $shown {
+      set count [expr {[dict exists $unit_counts "$unit $class"] ? [dict get $unit_counts "$unit $class"] : 0}]
+      lappend row $count
+      incr total $count
+    }
+    puts [format "%-16s [join [lrepeat [llength $shown] %9d]] %9d" $unit {*}$row $total]
+  }
 }
