@@ -57,7 +57,7 @@ build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/3_pdn.log flow/pdn.tcl
 
 build/$(1)/stamps/place: build/$(1)/3_pdn.odb flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl \
-    flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
+    flow/tie_share.tcl flow/groups.tcl flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/place
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/4_place.log flow/place.tcl
@@ -68,7 +68,8 @@ build/$(1)/stamps/report_place: build/$(1)/4_place.odb flow/report.tcl \
 build/$(1)/reports/4_place_summary.txt: build/$(1)/stamps/report_place
 	$$($(1)_ENV) STAGE=4_place $(OPENROAD) -log build/$(1)/logs/4_place_report.log flow/report.tcl
 
-build/$(1)/stamps/cts: build/$(1)/4_place.odb flow/cts.tcl flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
+build/$(1)/stamps/cts: build/$(1)/4_place.odb flow/cts.tcl flow/groups.tcl flow/clock_tree.tcl $$(wildcard flow/$(1)/clock*.tcl) \
+    flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
 	$$(stamp)
 build/$(1)/5_cts.odb: build/$(1)/stamps/cts
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/5_cts.log flow/cts.tcl

@@ -65,6 +65,7 @@ proc buffered_from {net} {
 # here, and the tree builder then buffers only the nets that the plan
 # names (tree_net_names): the trunk's taps and the gated nets.
 set tree_options {}
+set tree_net_names {}
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
   lappend tree_options -clk_nets [join $tree_net_names]
@@ -74,17 +75,20 @@ if {[info exists cts_macro_cluster_diameter]} {
   lappend tree_options -macro_clustering_max_diameter $cts_macro_cluster_diameter
 }
 
-clock_tree_synthesis \
-  -buf_list $cts_buffers \
-  -root_buf $cts_root_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
-  -branching_point_buffers_distance $cts_branch_distance \
-  -dont_use_dummy_load \
-  -repair_clock_nets \
-  {*}$tree_options
+# A plan that builds every net itself leaves the tree builder out
+if {![file exists flow/$level/clock.tcl] || [llength $tree_net_names]} {
+  clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -branching_point_buffers_distance $cts_branch_distance \
+    -dont_use_dummy_load \
+    -repair_clock_nets \
+    {*}$tree_options
+}
 
 # Leaf buffers of the tree: tree buffers whose nets reach only register
 # clock pins, with the net that feeds each

@@ -24,6 +24,15 @@ set site_width  0.48
 set row_height  3.78
 set tie_high    {sg13g2_tiehi L_HI}
 set tie_low     {sg13g2_tielo L_LO}
+
+# Shared ties. The kit's fanout limit of 8 holds on tie nets as well. A
+# tie's pull-up is as wide as inv_1's, whose slow rise at the 0.3 pF
+# capacitance limit is 1.87 ns, inside the 2.51 ns slew limit, so the
+# capacitance binds. Eight pins of 4.8 fF leave 0.26 pF, or 1.2 mm of wire
+# at 0.21 fF/um, which a star from the tie to eight pins at the full reach
+# of 150 um (40 rows) just meets.
+set tie_fanout  8
+set tie_reach   150.0
 set port_buffer sg13g2_buf_4
 
 # Clock gates come only from the RTL's own instances, and the bus keeper

@@ -50,5 +50,7 @@ foreach {corner library_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   # Estimates before global routing
   set signal_capacitance [expr {[info exists ::signal_wire_capacitance] ? $::signal_wire_capacitance : 1.73072e-04}]
   set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {$scale * $signal_capacitance}]
-  set_wire_rc -corner $corner -clock  -resistance 2.48603e-03 -capacitance [expr {$scale * 1.44812e-04}]
+  set clock_resistance  [expr {[info exists ::clock_wire_resistance] ? $::clock_wire_resistance : 2.48603e-03}]
+  set clock_capacitance [expr {[info exists ::clock_wire_capacitance] ? $::clock_wire_capacitance : 1.44812e-04}]
+  set_wire_rc -corner $corner -clock -resistance $clock_resistance -capacitance [expr {$scale * $clock_capacitance}]
 }

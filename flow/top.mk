@@ -172,6 +172,26 @@ handoff-check:
 	echo "handoff-check: every check passed"
 
 # ----------------------------------------------------------------------------
+# Area and clock targets
+# ----------------------------------------------------------------------------
+# Cell counts of both routed levels and the top's extracted clock arrival
+# at the slow corner, against scripts/targets.toml
+TARGET_CHECKS := build/checks/targets
+
+.PHONY: targets-check
+targets-check:
+	@mkdir -p $(TARGET_CHECKS)
+	env $(TILE_ENV) CELL_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/cell_counts.tcl \
+	  > $(TARGET_CHECKS)/tile_cells.log
+	env $(TOP_ENV) CELL_DB=build/fdg/7_final.odb $(OPENROAD) scripts/cell_counts.tcl \
+	  > $(TARGET_CHECKS)/top_cells.log
+	env $(TOP_ENV) CORNER=slow $(OPENROAD) scripts/clock_report.tcl > $(TARGET_CHECKS)/clock_slow.log
+	sed -n '/^cells of /,$$p' $(TARGET_CHECKS)/tile_cells.log > $(TARGET_CHECKS)/tile_cells.txt
+	sed -n '/^cells of /,$$p' $(TARGET_CHECKS)/top_cells.log > $(TARGET_CHECKS)/top_cells.txt
+	python3 scripts/targets_check.py --tile-cells $(TARGET_CHECKS)/tile_cells.txt \
+	  --top-cells $(TARGET_CHECKS)/top_cells.txt --clock $(TARGET_CHECKS)/clock_slow.log
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS, then the sign-off command runs on the tile
@@ -206,6 +226,7 @@ signoff: tile-final top-final handoff
 	step floorplan    env TOP_DB=build/fdg/7_final.odb $(OPENROAD) scripts/floorplan_check.tcl; \
 	step flat_timing  sta -no_init -no_splash -exit scripts/flat_timing.tcl; \
 	step handoff_check make --no-print-directory handoff-check; \
+	step targets      make --no-print-directory targets-check; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -114,3 +114,8 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# Power target of release 1.2, over the same workload window
+[[goal]]
+figure = "power_mw"
+max    = 215.0

@@ -63,3 +63,8 @@ plusargs = ["+test=workload",
 workload = "test=workload"
 from_ns  = "stream_start_ns"
 to_ns    = "stream_end_ns"
+
+# Power target of release 1.2, over the same workload window
+[[goal]]
+figure = "power_mw"
+max    = 31.5

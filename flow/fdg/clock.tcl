@@ -186,8 +186,10 @@ foreach iterm [$port_net getITerms] {
 }
 foreach iterm $tile_pins { $iterm disconnect }
 
+# The port drives one buffer beside it rather than the first hop's wire
 lassign [centre_of $port] port_x port_y
-set centre [trunk_wire $port_net $port_x $trunk_y $centre_x $trunk_y]
+set port_root [trunk_buffer $port_net [expr {$port_x + [um 10]}] $port_y]
+set centre [trunk_wire $port_root $port_x $trunk_y $centre_x $trunk_y]
 
 # Tiles: a branch of their own from the middle, halved twice, so that each
 # tile pin is the same distance from it
@@ -255,16 +257,40 @@ dict for {key members} $ungated {
 set tap_nets [lmap tap $register_taps { lindex $tap 0 }]
 puts "clock: trunk of $trunk_count buffers, [llength $tap_nets] register taps, [llength $group_roots] roots of ungated registers, trunk at y [in_um $trunk_y] um"
 
-# Nets that the tree builder buffers: the taps, the ungated groups, every
-# gated net, and the other clocks from their ports
-set tree_nets $tap_nets
-foreach root $group_roots { lappend tree_nets [[$root findITerm X] getNet] }
+# ----------------------------------------------------------------------------
+# Subtrees
+# ----------------------------------------------------------------------------
+# Every gated net, every ungated group and every tap gets leaves and
+# middles from groups of its sinks (flow/clock_tree.tcl), in place of the
+# tree builder's H-trees, which took four or five levels where one or two
+# serve.
+source flow/clock_tree.tcl
+set subtrees 0
 foreach inst [$clock_block getInsts] {
   if {[$inst getMaster] ne $gate_master} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} { lappend tree_nets $net }
+  if {$net eq "NULL"} continue
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  incr subtrees [clock_subtree $net $x $y $clock_leaf_buffer $clock_leaf_reach $clock_gate_load]
 }
-foreach name $clock_other_ports {
-  lappend tree_nets [[$clock_block findBTerm $name] getNet]
+
+# The SRAMs' clock buffers are added later as twins of the ungated leaves
+# beside them (flow/cts.tcl), and a group root with eight registers or
+# fewer is such a leaf, so every net above the ungated registers keeps a
+# place.
+set upper_fanout [expr {$clock_leaf_fanout - 1}]
+foreach root $group_roots {
+  lassign [[$root findITerm X] getAvgXY] found x y
+  incr subtrees [clock_subtree [[$root findITerm X] getNet] $x $y $clock_leaf_buffer $clock_leaf_reach \
+    $clock_branch_load $upper_fanout]
 }
-set tree_net_names [lmap net $tree_nets { $net getName }]
+foreach tap $register_taps {
+  lassign $tap net x
+  incr subtrees [clock_subtree $net $x $trunk_y $clock_middle_buffer $clock_middle_reach $clock_branch_load \
+    $upper_fanout $upper_fanout]
+}
+global_connect
+puts "clock: $subtrees subtrees of $clock_count buffers"
+
+# The tree builder buffers only the other clocks from their ports
+set tree_net_names [lmap name $clock_other_ports { [[$clock_block findBTerm $name] getNet] getName }]

@@ -80,11 +80,11 @@ lappend balance_groups [list tiles [get_pins -of_objects $tile_cell -filter "dir
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# One buffer ahead of each early group per round. A group is early when it
-# is more than half a buffer's delay before the target, so that one more
-# buffer brings it closer.
-set pad_master $clock_pad_buffer
-set pads       0
+# One delay cell ahead of each early group per round, the one whose delay
+# at light load comes nearest to the group's gap without passing the
+# target by more than the tolerance. A group within the tolerance of the
+# target is left as it is.
+set pads 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
   set means {}
@@ -98,22 +98,29 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set valid  [lsearch -all -inline -not -exact $means ""]
     set target [tcl::mathfunc::max {*}$valid]
     set latest [lindex [lindex $balance_groups [lsearch -exact $means $target]] 0]
+    foreach group $balance_groups mean $means {
+      if {$mean ne ""} { puts [format "clock: before %-50s %4d sinks %7.3f ns" [lindex $group 0] [llength [lindex $group 2]] $mean] }
+    }
   }
   set early  0
   foreach group $balance_groups mean $means {
-    if {$mean eq "" || $target - $mean < $clock_pad_delay / 2} continue
+    if {$mean eq ""} continue
+    set gap [expr {$target - $mean}]
+    if {$gap < $clock_balance_tolerance} continue
+    set choice ""
+    foreach {master delay} $clock_pad_cells {
+      if {$delay < $gap + $clock_balance_tolerance && ($choice eq "" || abs($gap - $delay) < abs($gap - $best))} {
+        set choice $master
+        set best   $delay
+      }
+    }
+    if {$choice eq ""} continue
     lassign $group name input
     set location [lmap value [centre_of [sta::sta_to_db_pin $input]] { in_um $value }]
-
-    # Several at once while far from the target, counted at the slowest
-    # delay that one buffer had here, so that no group passes it
-    set count [expr {max(1, int(($target - $mean) / ($clock_pad_delay * 1.25)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set net [get_nets -of_objects $input]
-      insert_buffer -buffer_cell $pad_master -net [get_full_name $net] -load_pins $input -location $location \
-        -buffer_name "clkpad_$pads" -net_name "clkpad_net_$pads"
-      incr pads
-    }
+    set net [get_nets -of_objects $input]
+    insert_buffer -buffer_cell $choice -net [get_full_name $net] -load_pins $input -location $location \
+      -buffer_name "clkpad_$pads" -net_name "clkpad_net_$pads"
+    incr pads
     incr early
   }
   puts [format "clock: balance round %d, latest group %s at %.3f ns, %d groups delayed" $round $latest $target $early]
@@ -127,7 +134,7 @@ foreach group $balance_groups {
   set mean [mean_arrival $sinks $offset]
   if {$mean ne ""} { lappend spread $mean }
 }
-puts [format "clock: %d pad buffers, group means from %.3f to %.3f ns at the slow corner" $pads \
+puts [format "clock: %d delay cells, group means from %.3f to %.3f ns at the slow corner" $pads \
   [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 foreach group $balance_groups mean $spread {
   puts [format "clock: group %-50s %4d sinks %7.3f ns" [lindex $group 0] [llength [lindex $group 2]] $mean]

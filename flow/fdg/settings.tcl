@@ -154,9 +154,12 @@ set signal_wire_capacitance    2.00e-04
 set corner_estimates  1
 
 # Nets cross up to 4 mm here, and their slews stay inside the kit's 2.5 ns
-# limit, so repair would leave them unbuffered. A wire limit makes repair
-# buffer them, which took the placed read return path from -1.94 to -0.11 ns.
-set max_wire_length   500
+# limit, so repair would leave them unbuffered, and without a wire limit
+# the placed read return path missed by 1.94 ns. The limit is the length
+# at which a buffer pays for its own delay on the kit's wire RC, 1,305 um
+# by the resizer's own figure (RSZ-0065). The earlier 500 um put most of
+# the 9,111 repair buffers on 300 to 550 um hops.
+set max_wire_length   1305
 
 # The top's registers see the clock about 4.5 ns after the port at the slow
 # corner, most of it on branches that launch and capture do not share, and
@@ -196,16 +199,39 @@ set routed_repair     1
 # ----------------------------------------------------------------------------
 # Clock plan
 # ----------------------------------------------------------------------------
+# The trunk runs on Metal3 and Metal5 and was extracted at 0.77 ohm/um and
+# 0.165 fF/um on release 1.1's top, against the platform's clock estimate
+# of 2.49 ohm/um, so the far taps were estimated up to 0.42 ns late and the
+# balance padded the near groups to them. The tree is estimated with the
+# extracted values. With them, a buf_16 hop of 720 um has 54 ps of wire
+# delay into the next buffer and keeps the trunk's slews under the 150 ps
+# of the register clock pins.
+set clock_wire_resistance  7.73e-04
+set clock_wire_capacitance 1.65e-04
 set clock_port          clk_core
 set clock_other_ports   {clk_cfg}
 set clock_gate_cell     sg13g2_slgcp_1
 set clock_trunk_buffer  sg13g2_buf_16
-set clock_repeater_step 360
+set clock_repeater_step 720
 set clock_tap_levels    3
 set clock_group_buffer  sg13g2_buf_8
-set clock_pad_buffer    sg13g2_buf_2
-set clock_pad_delay     0.14
+set clock_pad_cells     {sg13g2_buf_2 0.14 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd3_1 0.60}
+set clock_balance_tolerance 0.07
 set clock_balance_rounds 16
+
+# Subtrees below the taps, sized as in the tile (flow/fdg_tile/settings.tcl)
+# with the top's extracted clock wire of 0.185 fF/um in the leaves. Group
+# roots (buf_8) and taps (buf_16) take up to 0.15 pF before their buffers
+# are moved beside them.
+set clock_leaf_buffer       sg13g2_buf_4
+set clock_middle_buffer     sg13g2_buf_8
+set clock_leaf_fanout       8
+set clock_leaf_reach        100.0
+set clock_middle_reach      450.0
+set clock_gate_load         0.040
+set clock_branch_load       0.150
+set clock_load_capacitance  1.85e-04
+set clock_input_capacitance {sg13g2_buf_4 0.0037 sg13g2_buf_8 0.0086 sg13g2_buf_16 0.0171}
 
 # ----------------------------------------------------------------------------
 # Routed repair
