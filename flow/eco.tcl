@@ -112,6 +112,76 @@ foreach line [split $slew_report \n] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock groups on extracted parasitics
+# ----------------------------------------------------------------------------
+# A level that sets clock_trim_span delays every clock group whose earliest
+# register comes more than that span before the latest register of the
+# clock, by one delay cell ahead of the group's input, as long as the
+# group's latest register stays within that latest one. The tree was
+# balanced on estimates, and extraction moves the groups by -0.07 to +0.28
+# ns against them (run record 14).
+if {[info exists clock_trim_span]} {
+  hold_scan_enables
+  proc trim_sinks_below {pin} {
+    set sinks   {}
+    set waiting [list $pin]
+    while {[llength $waiting]} {
+      set driver  [lindex $waiting 0]
+      set waiting [lrange $waiting 1 end]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction==input"] {
+        set cell   [get_cells -of_objects $load]
+        set master [get_lib_cells -quiet -of_objects $cell]
+        if {$master ne "" && [get_property $master is_buffer]} {
+          lappend waiting [get_pins -of_objects $cell -filter "direction==output"]
+        } else {
+          lappend sinks [get_property $load arrival_max_rise]
+        }
+      }
+    }
+    return [lsearch -all -inline -regexp $sinks {^[0-9.]+$}]
+  }
+
+  set trim_groups {}
+  foreach cell [get_cells -filter "ref_name == $clock_gate_cell"] {
+    set input [get_pins -of_objects $cell -filter "name==CLK"]
+    if {[get_name [lindex [get_property $input clocks] 0]] ne $clock_port} continue
+    lappend trim_groups [list $input [trim_sinks_below [get_pins -of_objects $cell -filter "name==GCLK"]]]
+  }
+  foreach cell [get_cells -quiet clkgroup_*] {
+    lappend trim_groups [list [get_pins -of_objects $cell -filter "direction==input"] \
+      [trim_sinks_below [get_pins -of_objects $cell -filter "direction==output"]]]
+  }
+  set latest 0.0
+  foreach group $trim_groups {
+    foreach arrival [lindex $group 1] { set latest [expr {max($latest, $arrival)}] }
+  }
+  set floor [expr {$latest - $clock_trim_span}]
+  set trims 0
+  foreach group $trim_groups {
+    lassign $group input arrivals
+    if {![llength $arrivals]} continue
+    set gap  [expr {$floor - [tcl::mathfunc::min {*}$arrivals]}]
+    set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+    if {$gap <= 0} continue
+    set choice ""
+    foreach {master delay} $clock_pad_cells {
+      if {$delay <= $room && ($choice eq "" || abs($gap - $delay) < abs($gap - $best))} {
+        set choice $master
+        set best   $delay
+      }
+    }
+    if {$choice eq ""} continue
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+    insert_buffer -buffer_cell $choice -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+      -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+      -buffer_name "clktrim_$trims" -net_name "clktrim_net_$trims"
+    incr trims
+  }
+  free_scan_enables
+  puts [format "eco: %d clock groups delayed, latest register at %.3f ns" $trims $latest]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Design rules first, with no wire length limit and no margins, so that

@@ -54,9 +54,9 @@ set flop_master     {sg13g2_df* sg13g2_dl*}
 
 # Names given by the clock tree builder, by repair_design and repair_timing
 # (gate clones included), by clone.tcl, and by Yosys to the cells it maps
-set tree_name       {^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk)}
+set tree_name       {^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk|clktrim)}
 set hold_name       {^hold[0-9]+$}
-set repair_name     {^(rebuffer|split|wire|max_length|place|fanout|load_slew|input|output|clone)[0-9]+$}
+set repair_name     {^(rebuffer|split|wire|max_length|max_cap|place|fanout|load_slew|input|output|clone)[0-9]+$}
 set clone_name      {_clone[0-9]+(_inverter)?$}
 set synthesis_name  {^_[0-9]+_$|\$}
 

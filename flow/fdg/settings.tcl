@@ -237,3 +237,8 @@ set clock_input_capacitance {sg13g2_buf_4 0.0037 sg13g2_buf_8 0.0086 sg13g2_buf_
 # Routed repair
 # ----------------------------------------------------------------------------
 set eco_setup_margin  0.10
+
+# Groups whose earliest register is more than this before the clock's
+# latest register, on extracted parasitics, get one delay cell in the ECO
+# stage. The specification's bar on the extracted spread is 0.40 ns.
+set clock_trim_span   0.34
