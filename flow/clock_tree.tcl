@@ -69,8 +69,14 @@ proc clock_load {points x y} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::clock_dbu)}]
   set pins 0.0
   foreach point $points {
-    set master [[[lindex $point 0] getInst] getMaster]
-    set pins [expr {$pins + [dict get $::clock_input_capacitance [$master getName]]}]
+    set iterm  [lindex $point 0]
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $::clock_input_capacitance [$master getName]]} {
+      set cap [dict get $::clock_input_capacitance [$master getName]]
+    } else {
+      set cap [get_property [lindex [get_lib_pins [$master getName]/[[$iterm getMTerm] getName]] 0] capacitance]
+    }
+    set pins [expr {$pins + $cap}]
   }
   return [expr {$length * $::clock_load_capacitance + $pins}]
 }
@@ -80,13 +86,14 @@ proc clock_load {points x y} {
 # buffers that the driver at (x y) takes would load it above max_load with
 # their wires, they are moved beside it and each drives its group from
 # there, as a middle buffer where its group lies farther than the reach. A
-# net with eight loads or fewer is left as it is. With upper_fanout below
+# net with eight loads or fewer is left as it is if the driver takes them
+# within direct_load. With upper_fanout below
 # eight, every net above the leaves keeps room for more loads, and with
 # leaf_fanout below eight, so do the leaves' own nets.
-proc clock_subtree {net x y leaf_master leaf_reach max_load {upper_fanout 0} {leaf_fanout 0}} {
+proc clock_subtree {net x y leaf_master leaf_reach max_load {upper_fanout 0} {leaf_fanout 0} {direct_load 1.0}} {
   if {!$upper_fanout} { set upper_fanout $::clock_leaf_fanout }
   set loads [clock_loads $net]
-  if {[llength $loads] <= $upper_fanout} { return 0 }
+  if {[llength $loads] <= $upper_fanout && [clock_load $loads $x $y] <= $direct_load} { return 0 }
   foreach load $loads { [lindex $load 0] disconnect }
 
   set inputs [clock_level $loads $leaf_master $leaf_reach clkleaf $leaf_fanout]

@@ -190,6 +190,32 @@ if {[info exists clock_trim_span]} {
 # capacitance miss)
 repair_design
 
+# The buffers that repair_design adds here drive new nets, which have no
+# extracted parasitics, so they were sized for no wire. Each is sized up
+# for the half perimeter of its net at eco_wire_capacitance: a buf_1 for
+# twelve loads over 2 mm drove 0.47 pF once routed, against 0.3 pF.
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> strength]} continue
+  set output [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($um)}]
+  set load [expr {$length * $eco_wire_capacitance + ([llength $xs] - 1) * 0.005}]
+  set size [expr {$load < 0.06 ? 2 : ($load < 0.12 ? 4 : 8)}]
+  if {$size > $strength} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    puts [format "eco: %s sized up to sg13g2_buf_%d for %.0f um" [$inst getName] $size $length]
+  }
+}
+
 # New nets have no extracted parasitics and are timed on wire load models
 # (EST-0027), so setup is repaired by sizing and pin swaps alone, which add
 # no net. Buffers that repair_design put on long wires here were sized for

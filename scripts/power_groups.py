@@ -31,9 +31,9 @@ GROUPS = [
 ]
 
 # The same rules as cell_counts.tcl, in the same order
-TREE_NAME = re.compile(r"^(clkbuf|clkload|delaybuf)")
+TREE_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk|clktrim)")
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
-REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|place|fanout|load_slew|input|output|clone)[0-9]+$")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|place|fanout|load_slew|input|output|clone)[0-9]+$")
 CLONE_NAME = re.compile(r"_clone[0-9]+(_inverter)?$")
 SYNTHESIS_NAME = re.compile(r"^_[0-9]+_$|\$")
 

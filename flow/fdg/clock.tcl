@@ -271,7 +271,8 @@ foreach inst [$clock_block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   lassign [[$inst findITerm GCLK] getAvgXY] found x y
-  incr subtrees [clock_subtree $net $x $y $clock_leaf_buffer $clock_leaf_reach $clock_gate_load]
+  incr subtrees [clock_subtree $net $x $y $clock_leaf_buffer $clock_leaf_reach $clock_gate_load 0 0 \
+    $clock_gate_direct_load]
 }
 
 # The SRAMs' clock buffers are added later as twins of the ungated leaves

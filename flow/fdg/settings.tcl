@@ -222,13 +222,17 @@ set clock_balance_rounds 16
 # Subtrees below the taps, sized as in the tile (flow/fdg_tile/settings.tcl)
 # with the top's extracted clock wire of 0.185 fF/um in the leaves. Group
 # roots (buf_8) and taps (buf_16) take up to 0.15 pF before their buffers
-# are moved beside them.
+# are moved beside them. A gate drives its registers itself only up to
+# 25 fF, since it rises at about 4.5 ps/fF at the typical corner and a
+# gate copy with six registers over 120 um reached 214 ps once extracted,
+# against the 150 ps limit on clock pins.
 set clock_leaf_buffer       sg13g2_buf_4
 set clock_middle_buffer     sg13g2_buf_8
 set clock_leaf_fanout       8
 set clock_leaf_reach        100.0
 set clock_middle_reach      450.0
 set clock_gate_load         0.040
+set clock_gate_direct_load  0.025
 set clock_branch_load       0.150
 set clock_load_capacitance  1.85e-04
 set clock_input_capacitance {sg13g2_buf_4 0.0037 sg13g2_buf_8 0.0086 sg13g2_buf_16 0.0171}
@@ -237,6 +241,9 @@ set clock_input_capacitance {sg13g2_buf_4 0.0037 sg13g2_buf_8 0.0086 sg13g2_buf_
 # Routed repair
 # ----------------------------------------------------------------------------
 set eco_setup_margin  0.10
+
+# Signal wire once extracted, 0.21 fF/um with the slow corner's 12%
+set eco_wire_capacitance 2.35e-04
 
 # Groups whose earliest register is more than this before the clock's
 # latest register, on extracted parasitics, get one delay cell in the ECO
