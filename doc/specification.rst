@@ -447,13 +447,13 @@ given in the interface document, section 5.3.
 5.3 Clock distribution of the top
 ---------------------------------
 
-``clk_core`` enters at the west edge (0, 399 um) and runs as a trunk of
-sg13g2_buf_16 repeaters, at most 360 um apart, along the middle of the logic
-band (y = 424 um, halfway between the SRAM rows' top edge at 254.9 um and the
-tiles' south edge at 593.5 um) to the middle of the die (x = 2,126 um). There
-it splits into two branches with roots of their own. Every path of a branch
-has the same buffers and the same wire length, so the branch needs no
-balancing inside.
+``clk_core`` enters at the west edge (0, 399 um), drives one sg13g2_buf_16
+beside the pin, and runs as a trunk of buf_16 repeaters, at most 720 um
+apart, along the middle of the logic band (y = 424 um, halfway between the
+SRAM rows' top edge at 254.9 um and the tiles' south edge at 593.5 um) to
+the middle of the die (x = 2,126 um). There it splits into two branches with
+roots of their own. Every path of a branch has the same buffers and the same
+wire length, so the branch needs no balancing inside.
 
 .. list-table:: Trunk of ``clk_core``
    :header-rows: 1
@@ -462,79 +462,103 @@ balancing inside.
      - Route
      - Repeaters on each path
    * - Port to middle
-     - 2,126 um east along the band
-     - 6
+     - Buffer at the pin, then 2,126 um east along the band
+     - 1 + 3
    * - Register branch
      - Root, then halved three times (1,061, 530 and 265 um) to 8 taps at the
        middles of 8 regions 530 um wide
-     - 1 + 3 + 2 + 1
+     - 1 + 2 + 1 + 1
    * - Tile branch
      - Root, then halved twice (918 and 459 um) to the four tiles' clock
        pins, and 161 um north to a buffer below each pin
-     - 1 + 3 + 2 + 1
+     - 1 + 2 + 1 + 1
 
 Each tap drives the clock gates of its region and one root buffer for each
 zone of the region's ungated registers (south channel, logic band, north
 strip). A gate whose registers lie in several regions or zones is copied,
 with the same clock, enable and scan enable, once for each, so that no gated
 net leaves its region, and every gate is placed at the middle of its
-registers. The command register, the port registers and the register port's
-request registers thereby get local trees of their own. The tree builder
-(cluster size 8, 60 um diameter) buffers only the taps, the roots and the
-gated nets. The SRAMs' clock pins are each fed by a buffer beside the pin, a
-twin of the nearest ungated leaf on the pin's side of the macro.
+registers. Below the taps, the gates and the roots the tree is built as in
+the tile (section 5.4): leaves of sg13g2_buf_4, each with up to eight
+registers within 100 um, middles of sg13g2_buf_8, and buffers placed beside
+a gate where they would load it above 40 fF. The nets above the ungated
+registers' leaves, and those of the taps, carry at most seven loads. Each
+SRAM's clock pin is then fed by a buffer beside the pin, a twin of the
+nearest ungated leaf on the pin's side of the macro, fed from the same net
+as that leaf, where the free place admits it within the fanout limit. The
+tree builder buffers only ``clk_cfg``.
+
+The tree is estimated at 0.773 ohm/um and 0.165 fF/um, with the slow
+corner's 12% on capacitance. These are the values extracted on the trunk of
+release 1.1 (Metal3 and Metal5), against the platform's clock estimate of
+2.49 ohm/um and 0.145 fF/um. With the platform's values the far taps read up
+to 0.42 ns late, so the balance delayed the near groups to them and
+extraction showed a spread of 0.81 ns. A 720 um hop is 0.56 kohm and 119 fF
+with the extracted values, 54 ps of wire delay into the next buffer, which
+keeps the trunk's slews under the 150 ps of the register clock pins.
 
 The groups are then balanced at the slow corner. Each group (a clock gate's
-registers, a root's registers, or the four tiles with the tiles' internal
-insertion delay of 1.58 ns from their slow view) is delayed by sg13g2_buf_2
-buffers ahead of its root until its mean arrival is within half a buffer's
-delay of the latest group's.
-
-The insertion delay follows from the stage delay of the trunk. A 360 um step
-of clock wire is 0.9 kohm and 58 fF at the flow's clock estimate (with the
-slow corner's 12% on capacitance), and a buf_16 stage with it takes about
-0.17 ns at the slow corner. The register branch thus reaches its taps 13
-stages after the port, about 2.3 ns, and the tree builder's subtrees below
-the taps, the gates and the roots add about 1.5 ns. The tile branch reaches
-the tile pins after 13 stages too, and the tiles' registers see the clock
-1.58 ns later, so the tiles need about 0.4 ns of buffers ahead of their
-branch. The expected insertion delay is therefore about 4.2 ns at the slow
-corner. Because every group ends within half a buffer's delay (0.07 ns) of
-the target, and the tree builder holds a group's registers within about 0.1
-ns, the expected skew between any two registers is under 0.3 ns, and every
-port register lies within about 0.15 ns of the mean.
-
-The routed top (run 09) is measured by ``scripts/clock_report.tcl`` on its
-extracted parasitics with one corner loaded and no derate. Extraction reads
-the tree faster than the flow's clock estimate, and unevenly, so the spread
-is larger than the plan's.
-
-.. list-table:: Clock arrival of the routed top, run 09
-   :header-rows: 1
-
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - Mean insertion delay, every ``clk_core`` sink
-     - 3.73 ns
-     - 1.58 ns
-   * - Spread of the top's registers
-     - 3.43 to 4.16 ns
-     - 1.49 to 1.77 ns
-   * - Tiles' registers (pin plus the views' insertion delay)
-     - 3.77 to 3.84 ns
-     - 1.53 to 1.56 ns
-   * - SRAM clock pins
-     - 3.67 to 3.90 ns
-     - 1.55 to 1.66 ns
-   * - Port registers, farthest from the mean
-     - 0.30 ns
-     - 0.10 ns
+registers, a root's registers, or the four tiles with the insertion delay of
+the tiles' slow view) is delayed by one delay cell a round ahead of its
+root, the one whose delay comes nearest its gap to the latest group
+(sg13g2_buf_2, sg13g2_dlygate4sd1_1, sd2_1 and sd3_1, at 0.14, 0.24, 0.32
+and 0.60 ns), until its mean arrival is within 0.07 ns of the latest
+group's.
 
 ``clk_cfg`` enters beside it (0, 403 um) and is buffered by the tree
 builder from its port. Its two clock gates are copied by region like the
 core's, and its registers arrive within 0.16 ns of their mean at the slow
 corner.
+
+5.4 Clock distribution of the tile
+----------------------------------
+
+The tile's tree is built to a plan (``flow/fdg_tile/clock.tcl``) and the
+tree builder is not used. It gave each gated net an H-tree of two to five
+levels, 801 buffers for 1,583 registers, while the kit's fanout limit of 8
+asks for about 200.
+
+Leaves. Each gate's registers are cut along a Hilbert curve into groups of
+up to eight, each within 100 um of its centre, and a sg13g2_buf_4 at the
+centre drives each group. The leaf's load is eight clock pins of 2.9 fF
+and the group's wire. Eight registers within 100 um need about 400 um of
+wire (0.7 x sqrt(8 x 200 x 200 um2)), 65 fF at 0.162 fF/um, and buf_4
+drives the 88 fF with a rise of about 0.10 ns at the typical corner,
+inside the 0.15 ns limit on clock pins. A gate's registers are spread over
+up to 230 x 190 um, and the reach of 100 um leaves 201 leaves where 60 um
+left 217. A gate with more than eight leaves drives them through
+sg13g2_buf_8 middles, and a gate with eight registers or fewer drives them
+itself.
+
+Gates. The gate's output (sg13g2_slgcp_1) rises at about 7.6 ps/fF at the
+slow corner, so leaves or middles that would load it above 40 fF with
+their wires are placed beside it, and each drives its group from there. A
+leaf whose group lies farther than 100 um from the gate is then a buf_8,
+since a buf_4 there reached 156 ps at the typical corner once extracted.
+
+Root and balance. The clock pin drives one sg13g2_buf_16, which drives
+buf_8 group buffers, each with up to eight gates or ungated registers.
+Each gate and each group of ungated registers is then delayed at the slow
+corner, on placement estimates, by one delay cell a round ahead of its
+input (sg13g2_buf_2, sg13g2_dlygate4sd1_1, sd2_1 and sd3_1, at 0.12,
+0.22, 0.30 and 0.58 ns), the one nearest its gap to the latest gate, until
+every group is within 0.10 ns of it.
+
+.. list-table:: Tile clock tree, run 14
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Leaves (buf_4, or buf_8 beside a gate)
+     - 201
+   * - Middles
+     - 10
+   * - Root and group buffers
+     - 8
+   * - Delay cells of the balance
+     - 27
+   * - Total
+     - 246
 
 6 Scan and clock gating
 =======================
@@ -653,6 +677,21 @@ at the centre of its share of the loads. In the tile this splits the root
 row signs. At the top it splits the crossbar rotation (879 loads before),
 the register port's address and the focus steps.
 
+8.4 Ties
+--------
+
+Tied pins share their ties. The kit's fanout limit of 8 holds on a tie's
+output like any other, so a tie drives up to eight pins. A tie's pull-up
+is as wide as that of sg13g2_inv_1, whose slow rise at the 0.3 pF
+capacitance limit is 1.87 ns, inside the 2.51 ns slew limit, so the
+capacitance binds. Eight pins of 4.8 fF leave 0.26 pF, about 1.2 mm of wire
+at 0.21 fF/um, which a star from the tie to eight pins at 150 um (40 rows)
+just meets. The pins of each kind are taken along a Hilbert curve in its
+eight orientations and cut greedily into groups within 150 um of their
+centre, and the cut with the fewest groups is kept (``flow/tie_share.tcl``).
+On the placed databases of release 1.1, a reach of 60 um gave 1,576 ties in
+the block, 100 um gave 1,513 and 150 um gave 1,492.
+
 9 Timing budgets
 ================
 
@@ -689,11 +728,11 @@ strip, so the tile is given 3.5 ns of each period at its ports.
 
 The plan estimates 15,500 cells for each tile and 16,000 for the top's own
 logic, 78,000 in all. The counts below are taken by ``scripts/cell_counts.tcl``
-from the synthesised netlist of the frozen RTL and from the final databases
-of run 12 (the tile is that of run 05, rebuilt unchanged). The top's own
-cells exclude the four tiles and ten SRAMs, and no count includes fill.
+from the synthesised netlist of the frozen RTL and from the databases of
+run 14. The top's own cells exclude the four tiles and ten SRAMs, and no
+count includes fill.
 
-.. list-table:: Cell counts by kind
+.. list-table:: Cell counts by kind, run 14
    :header-rows: 1
 
    * - Kind
@@ -706,8 +745,8 @@ cells exclude the four tiles and ten SRAMs, and no count includes fill.
      - 12,096
      - 11,484
      - 13,715
-     - 12,548
-     - 12,548
+     - 12,547
+     - 12,547
    * - Flops (scan flops once placed)
      - 1,583
      - 1,583
@@ -719,62 +758,77 @@ cells exclude the four tiles and ten SRAMs, and no count includes fill.
      - 33
      - 59
      - 59
-     - 125
+     - 122
    * - Ties
      - 2
-     - 1,592
+     - 199
      - 2
-     - 5,515
-     - 5,515
+     - 697
+     - 697
    * - Timing repair buffers
      - 0
-     - 859
+     - 857
      - 0
-     - 7,503
-     - 9,111
+     - 4,740
+     - 5,337
    * - Register copies and their inverters
      - 0
      - 18
      - 0
-     - 283
-     - 283
-   * - Clock tree buffers
+     - 282
+     - 282
+   * - Clock tree buffers and delay cells
      - 0
-     - 801
+     - 246
      - 0
      - 0
-     - 2,257
+     - 815
    * - Hold buffers
      - 0
-     - 136
+     - 191
      - 0
      - 0
-     - 683
+     - 500
    * - Antenna diodes
      - 0
-     - 3
+     - 4
      - 0
      - 0
-     - 149
+     - 319
    * - Total
      - 13,714
-     - 16,509
+     - 14,615
      - 17,067
-     - 29,199
-     - 33,962
+     - 21,616
+     - 23,910
 
-The top grows from 17,067 synthesised cells to 29,199 placed, for these
-reasons. Every tied pin gets a tie cell of its own from the floorplan on
-(the flops' reset pins and the SRAMs' control and BIST pins). Repair adds
-7,503 buffers, most of them on the long wires of the band (a wire limit of
-500 um) and from the repair of the timing-driven placement. Placement
-copies 23 registers of large fanout (181 copies and their inverters).
-Synthesis' 1,167 mapping buffers are removed. After placement the clock tree
-adds 2,257 buffers (the trunk, the group roots, the pad buffers of the
-balance and the tree builder's subtrees) and 66 copies of clock gates, and
-routing, repair and the ECO stage add 1,608 repair buffers, 683 hold
-buffers and 149 antenna diodes where a net needs one. The block holds
-33,962 + 4 x 16,509 = 99,998 cells.
+The block holds 23,910 + 4 x 14,615 = 82,370 cells, against 99,998 in
+release 1.1. What remains above the plan has these causes.
+
+- Ties. Every register has a reset pin, so a register without a reset
+  holds it high through a tie, and the SRAMs hold their test and mask pins
+  through ties. From the floorplan each tied pin has a tie of its own, so
+  that placement keeps them together, and after global placement the pins
+  of each kind are cut along a Hilbert curve into groups of eight, the
+  kit's fanout limit, within 150 um of their tie (section 8.4). The floor
+  is 199 ties in a tile and 516 plus 175 at the top, 1,487 in the block,
+  and the block has 1,493.
+- Repair buffers. The band's nets run up to 4 mm, and repair buffers a net
+  once its wire is longer than 1,305 um, the length at which a buffer pays
+  for its own delay on the kit's wire (the resizer's figure), or where it
+  breaks a slew, capacitance or fanout limit. About 4,740 of the top's
+  5,337 come from placement, most of them on the crossbar, the SRAM inputs,
+  the scan enable and the register port, and the rest from the repairs of
+  the routed top.
+- Clock trees. The fanout limit of 8 sets a floor of about 200 leaves in a
+  tile and 430 at the top. The tile's tree is 246 cells, the top's 815, of
+  which 34 are the trunk and about 220 the delay cells that balance the
+  groups (sections 5.3 and 5.4).
+- Hold buffers. The tiles' port registers are timed from the mean clock
+  arrival and the SRAM inputs need hold at the fast corner.
+
+Synthesis' 1,167 mapping buffers are removed at the floorplan, and
+placement copies 23 registers of large fanout (section 8.3).
 
 ``LANES`` = 2 comes nearest the plan (71,428 against 78,000). With one lane a
 tile would hold about half the cells and the top would lose half its banks
