@@ -145,8 +145,11 @@ if {[llength $feedthrough]} {
 # first cell at a port is linear between them and the view's bilinear
 # interpolation then follows it. A sg13g2_buf_4 gives 0.01 to 0.19 ns at
 # the inputs, and the SDC's loads of 10 and 20 fF are points of their own.
-set transitions {0.0100 0.0186 0.0966 0.1740 0.3294 1.2630 2.5074}
-set loads       {0.0010 0.0100 0.0200 0.0936 0.1560 0.2592 0.3000}
+# The cell from 0.174 to 0.3294 ns and 20 to 93.6 fF is halved both ways:
+# there the rising clock-to-output of the release 1.2 top bent by up to
+# 9.1 ps between the points, over the 8 ps that its check allows.
+set transitions {0.0100 0.0186 0.0966 0.1740 0.2517 0.3294 1.2630 2.5074}
+set loads       {0.0010 0.0100 0.0200 0.0568 0.0936 0.1560 0.2592 0.3000}
 if {[lindex $transitions end] < $default_max_transition} {
   utl::error FLW 48 "timing_model: transitions end below $default_max_transition ns"
 }

@@ -33,8 +33,8 @@ OTHER_COLOUR = 0xc8c8c8
 BLOCK_FILL = 0xf0f0f0
 BLOCK_FRAME = 0x505050
 
-CLOCK_NAME = re.compile(r"^(clkbuf|clkload|delaybuf)")
-REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|place|fanout|load_slew|input|output|clone|hold)\d+$")
+CLOCK_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk|clktrim)")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|place|fanout|load_slew|input|output|clone|hold)\d+$")
 LEFT_OUT_MASTER = re.compile(r"fill|decap|tap")
 GREY_MASTER = re.compile(r"antenna|tiehi|tielo")
 

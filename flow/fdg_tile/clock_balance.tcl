@@ -2,11 +2,10 @@
 # clock_balance.tcl : group delays of the tile's clock tree
 # ============================================================================
 
-# The tree builder sees the clock gates as sinks and does not know the
-# subtrees below them, which range from five registers on the gate to a
-# middle and a leaf level. Every gate, and the ungated registers' branch,
-# is brought to the latest group here by delay cells ahead of its input,
-# each round measured at the slow corner on placement estimates, with the
+# The gates' subtrees range from five registers on the gate to a middle
+# and a leaf level. Every gate, and each group of ungated registers, is
+# brought to the latest gate here by delay cells ahead of its input, each
+# round measured at the slow corner on placement estimates, with the
 # constraints of the built tree.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -49,8 +48,8 @@ proc mean_arrival {pins} {
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# Each is {name input_pin sinks}. The ungated registers' branch starts at
-# the highest buffer whose subtree holds no gate.
+# Each is {name input_pin sinks}. An ungated group starts at the highest
+# buffer whose subtree holds no gate.
 set balance_groups {}
 foreach cell [get_cells -filter "ref_name == $clock_gate_cell"] {
   set sinks [clock_sinks_below [get_pins -of_objects $cell -filter "direction==output"]]
