@@ -40,6 +40,13 @@ set place_density     0.64
 # arrival, so that the stages stay within the balance limit of 0.714 ns
 # after routing. It cost 0.6% of cell area on the placed tile.
 set place_setup_margin 1.3
+
+# The stages must stay within that limit once extracted too. Without a
+# margin at global route, T11 came out of the routed development tile of
+# release 1.2 0.67 ns slower than on placement estimates and T3 0.92 ns
+# below it. Repair at global route to 1.2 ns of slack brought every stage
+# within 0.683 ns, for 411 buffers and 480 resized cells.
+set route_setup_margin 1.2
 set tie_separation    2.0
 
 # ----------------------------------------------------------------------------
