@@ -505,6 +505,12 @@ root, the one whose delay comes nearest its gap to the latest group
 and 0.60 ns), until its mean arrival is within 0.07 ns of the latest
 group's.
 
+On the top of run 13 (commit 0fc18d1), read by ``scripts/clock_report.tcl``
+on its extracted parasitics at the slow corner with no derate, every
+``clk_core`` sink arrives between 2.872 and 3.251 ns (spread 0.379 ns,
+mean 3.004 ns), against 3.417 to 4.224 ns (mean 3.755 ns) in release 1.1.
+The port registers lie within 0.25 ns of the mean.
+
 ``clk_cfg`` enters beside it (0, 403 um) and is buffered by the tree
 builder from its port. Its two clock gates are copied by region like the
 core's, and its registers arrive within 0.16 ns of their mean at the slow
@@ -544,7 +550,7 @@ input (sg13g2_buf_2, sg13g2_dlygate4sd1_1, sd2_1 and sd3_1, at 0.12,
 0.22, 0.30 and 0.58 ns), the one nearest its gap to the latest gate, until
 every group is within 0.10 ns of it.
 
-.. list-table:: Tile clock tree, run 14
+.. list-table:: Tile clock tree, run 14 (release 1.2 flow)
    :header-rows: 1
 
    * - Part
@@ -728,11 +734,11 @@ strip, so the tile is given 3.5 ns of each period at its ports.
 
 The plan estimates 15,500 cells for each tile and 16,000 for the top's own
 logic, 78,000 in all. The counts below are taken by ``scripts/cell_counts.tcl``
-from the synthesised netlist of the frozen RTL and from the databases of
-run 14. The top's own cells exclude the four tiles and ten SRAMs, and no
-count includes fill.
+from the synthesised netlist of the frozen RTL, from the tile of run 14 and
+from the top of run 13 built from commit 0fc18d1 (run record 14). The top's
+own cells exclude the four tiles and ten SRAMs, and no count includes fill.
 
-.. list-table:: Cell counts by kind, run 14
+.. list-table:: Cell counts by kind, release 1.2 flow
    :header-rows: 1
 
    * - Kind
@@ -767,7 +773,7 @@ count includes fill.
      - 697
    * - Timing repair buffers
      - 0
-     - 857
+     - 1,268
      - 0
      - 4,740
      - 5,337
@@ -782,27 +788,27 @@ count includes fill.
      - 246
      - 0
      - 0
-     - 815
+     - 885
    * - Hold buffers
      - 0
      - 191
      - 0
      - 0
-     - 500
+     - 505
    * - Antenna diodes
      - 0
-     - 4
+     - 2
      - 0
      - 0
-     - 319
+     - 330
    * - Total
      - 13,714
-     - 14,615
+     - 15,024
      - 17,067
      - 21,616
-     - 23,910
+     - 23,996
 
-The block holds 23,910 + 4 x 14,615 = 82,370 cells, against 99,998 in
+The block holds 23,996 + 4 x 15,024 = 84,092 cells, against 99,998 in
 release 1.1. What remains above the plan has these causes.
 
 - Ties. Every register has a reset pin, so a register without a reset
@@ -816,13 +822,14 @@ release 1.1. What remains above the plan has these causes.
 - Repair buffers. The band's nets run up to 4 mm, and repair buffers a net
   once its wire is longer than 1,305 um, the length at which a buffer pays
   for its own delay on the kit's wire (the resizer's figure), or where it
-  breaks a slew, capacitance or fanout limit. About 4,740 of the top's
-  5,337 come from placement, most of them on the crossbar, the SRAM inputs,
-  the scan enable and the register port, and the rest from the repairs of
-  the routed top.
+  breaks a slew, capacitance or fanout limit. 4,740 of the top's 5,337
+  come from placement, most of them on the crossbar, the SRAM inputs, the
+  scan enable and the register port, and the rest from the repairs of the
+  routed top. The tile's route stage repairs to 1.2 ns of slack for the
+  routed stage balance, which adds about 410 buffers to its 857.
 - Clock trees. The fanout limit of 8 sets a floor of about 200 leaves in a
-  tile and 430 at the top. The tile's tree is 246 cells, the top's 815, of
-  which 34 are the trunk and about 220 the delay cells that balance the
+  tile and 430 at the top. The tile's tree is 246 cells, the top's 885, of
+  which 34 are the trunk and about 230 the delay cells that balance the
   groups (sections 5.3 and 5.4).
 - Hold buffers. The tiles' port registers are timed from the mean clock
   arrival and the SRAM inputs need hold at the fast corner.

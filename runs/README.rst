@@ -208,3 +208,25 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 (sign-off drc)
      - as run 11, byte for byte
      - 11
+   * - 13
+     - both
+     - d18aef5 to 0fc18d1
+     - sign-off of the development build (top before the ECO trim); top of 0fc18d1 to its final stage
+     - +0.295 (sign-off); +0.109 (flow, 0fc18d1)
+     - 0
+     - +0.045 (sign-off); +0.017 (flow, 0fc18d1)
+     - 0
+     - 0 (sign-off drc)
+     - 424,727 own cells (sign-off); 425,656 (0fc18d1)
+     - 14
+   * - 14
+     - both
+     - 8e35bb5
+     - tile signed off; top stopped at the route stage's setup floor
+     - tile +1.330 (sign-off); top -0.685 at global route (flow)
+     - 0
+     - tile +0.051 (sign-off)
+     - 0
+     - tile 0 (sign-off drc)
+     - tile 228,881 (sign-off)
+     - 14

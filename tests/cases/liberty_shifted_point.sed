@@ -4,5 +4,5 @@
 # this arc at the SDC's load of 20 fF. Apply it to a copy of a late view:
 #   sed -f tests/cases/liberty_shifted_point.sed fdg_slow_1p08V_125C_func_late.lib
 /pin ("cfg_ack")/,/pin ("cfg_rdata\[31\]")/{
-  /cell_rise/,/);/s/"\([^,]*\), \([^,]*\), \([^,]*\), \([^,]*\),/"\1, \2, \4, \4,/
+  /cell_rise/,/);/s/"\([^,]*\), \([^,]*\), \([^,]*\), \([^,]*\), \([^,]*\),/"\1, \2, \5, \4, \5,/
 }

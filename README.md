@@ -62,9 +62,41 @@ clock tree and changes what the block hands to the chip.
 | Top port skew, clock-pin slew | 0.414 ns, 82 ps | 0.463 ns, 79 ps |
 | Top cells | 35,777 | 33,962 |
 
+## Release 1.2, in progress
+
+The flow on main is that of release 1.2, which takes out cells and power at
+their cause without changing the RTL, the outline, the macro placement or
+the pin sides (run records 13 and 14). It has not signed off yet: run 14,
+the release build from a clean checkout of 8e35bb5, built and signed off
+the tile, but its top stopped at the route stage's setup floor (-0.685 ns
+at global route after repair, on the address registers of bank 1, against
+-0.60 ns). The figures below come from the development builds of run 13
+and from run 14's tile, as run record 14 gives them. Release 1.1 above
+remains the signed-off release, buildable from its commit.
+
+| Target of release 1.2 | Bar | Release 1.1 (run 12) | Release 1.2 flow | Source |
+|---|---|---|---|---|
+| Cells in the block (top final plus four tiles, no fill) | at most 86,000 | 99,998 | 84,092 | `scripts/cell_counts.tcl`, run 13 top and run 14 tile |
+| Ties in the block | at most 1,500 | 11,883 | 1,493 | The same |
+| Clock tree cells in the tile | at most 250 | 801 | 246 | The same, run 14 |
+| Extracted spread of `clk_core` at slow | at most 0.40 ns | 0.807 ns | 0.379 ns | `scripts/clock_report.tcl`, run 13 top |
+| Mean insertion delay of `clk_core` at slow | at most 3.3 ns | 3.755 ns | 3.004 ns | The same |
+| Sign-off power of the tile | at most 31.5 mW | 35.10 mW | 28.61 mW | Sign-off, run 14 tile (SIGNOFF PASS) |
+| Sign-off power of the top | at most 215 mW | 236.30 mW | 193.47 mW | Sign-off, run 13 (tile of 28.09 mW) |
+
+| Item | Release 1.1 | Release 1.2 flow |
+|---|---|---|
+| Ties | One for each tied pin | Shared, up to 8 pins within 150 um of their tie (specification, section 8.4) |
+| Tile clock tree | Tree builder, 801 buffers | Planned: leaves of up to 8 registers, middles, root, 27 delay cells (section 5.4) |
+| Top clock tree | Trunk hops of 360 um on the platform's clock estimate, tree builder below the taps, 2,257 cells | Trunk hops of 720 um on the extracted clock wire, planned subtrees, delay cells, trim on extracted parasitics in the ECO stage; 885 cells (section 5.3) |
+| Top repair | Wire limit 500 um, 9,111 buffers | Wire limit 1,305 um, 5,337 buffers; ECO buffers sized for their wire |
+| Tile route stage | Repair of violations | Repair to 1.2 ns of slack, for the routed stage balance |
+| Timing models | 7 x 7 grid | 8 x 8, with 0.2517 ns and 56.8 fF added |
+| Own checks | | `make targets-check` for the cell, tie and clock targets, in `make signoff` |
+
 ## Status
 
-The distance tile and the top both sign off in the frozen outline. Run 12,
+Release 1.1 signs off both levels in the frozen outline. Run 12,
 one `make signoff SIGNOFF_JOBS=12` from a clean checkout of commit 81e7d99
 with an empty `build/`, gave SIGNOFF PASS for `signoff/fdg_tile.toml` and
 for `signoff/fdg.toml` and ended with `signoff: every step passed`, so every
@@ -118,10 +150,18 @@ Open:
   count toward the top's ratios. Sign-off's antenna check, which reads the
   flat GDS, passes, and the kit's deck made stricter puts the worst gate
   at a ratio of 219 against 326 in release 1.0 (run record 11).
-- The top's clock tree spreads more once extracted (0.81 ns at slow in run
-  12) than on the flow's clock estimate it was balanced on (0.10 ns),
-  because the estimate reads the tree's wires slower than extraction and
-  unevenly.
+- Release 1.2 has not signed off. Its release build (run 14) stopped at
+  the top's route floor, and its top has passed sign-off only in part on a
+  development build (electrical and clocks on run 13's last top, every
+  group but record on the one before). The band's placement is left as it
+  was, with the feeders in the middle of the band while banks 1 and 6 and
+  the geometry SRAMs lie at its ends, and the broadcast nets keep a chain
+  of repair buffers per sink (run record 13, M10 and M11); the bank 1
+  address path that stopped run 14 is one of those long paths.
+- In release 1.1 the top's clock tree spreads more once extracted (0.81 ns
+  at slow in run 12) than on the flow's clock estimate it was balanced on.
+  The release 1.2 flow estimates the tree on its extracted wire and trims
+  the groups on extracted parasitics in the ECO stage (0.379 ns, run 13).
 
 The SDC sets no clock-path transition limit, so no clock-path slew check of
 the project's own is needed. Nothing is drawn on TopMetal2, so the kit's
@@ -144,6 +184,7 @@ command that judges every level. Build products go to `build/`.
 | `make handoff` | GDS, LEF with antenna figures, early and late timing models per corner and mode, logical and physical netlists, SPEF and SDC of the top in `build/handoff/` |
 | `make handoff-check` | The timing models against the routed top, and both abstracts against their GDS and netlists |
 | `make signoff` | Every level from a clean checkout, then `signoff run` on the tile and the top and the project's own checks |
+| `make targets-check` | Cell, tie and clock tree counts and the top's extracted clock spread and insertion against `scripts/targets.toml` |
 | `scripts/ci.sh` | The test command, run by CI at every landing |
 
 The test command is `scripts/ci.sh`. It runs the sign-off command's lock,
