@@ -286,8 +286,15 @@ The same flow gave +0.289 ns there on the development top (worst at
 bank 5's address registers) and a routed top of +0.109 ns (flow) from
 0fc18d1, so the miss lies on the long address path to bank 1 at the band's
 west end, which the new wire limit buffers less and whose capture clock
-moved with the gate leaves of 16f7250. It was not repaired in this
-session.
+moved with the gate leaves of 16f7250. Routed with the floor set to -0.90
+ns in a copy outside the repository, the same top read -0.450 ns of setup
+(TNS -2.47 ns) on extracted parasitics before the ECO stage, which repairs
+by sizing alone, so the miss is real and not the global router's
+pessimism::
+
+  eco: before, extracted            setup -0.450 ns  TNS -2.47 ns  hold -0.023 ns
+
+It was not repaired in this session.
 
 ``runs/fdg_clock_13.png`` draws the clock nets of the development top
 (before the ECO trim) by level from the port, with ``scripts/layout_map.py``.

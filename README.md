@@ -157,7 +157,8 @@ Open:
   was, with the feeders in the middle of the band while banks 1 and 6 and
   the geometry SRAMs lie at its ends, and the broadcast nets keep a chain
   of repair buffers per sink (run record 13, M10 and M11); the bank 1
-  address path that stopped run 14 is one of those long paths.
+  address path that stopped run 14 is one of those long paths, and it
+  misses by 0.45 ns once extracted.
 - In release 1.1 the top's clock tree spreads more once extracted (0.81 ns
   at slow in run 12) than on the flow's clock estimate it was balanced on.
   The release 1.2 flow estimates the tree on its extracted wire and trims
