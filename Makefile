@@ -56,7 +56,7 @@ build/$(1)/stamps/pdn: build/$(1)/2_floorplan.odb flow/pdn.tcl flow/$(1)/pdn.tcl
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
 	$$($(1)_ENV) $(OPENROAD) -log build/$(1)/logs/3_pdn.log flow/pdn.tcl
 
-build/$(1)/stamps/place: build/$(1)/3_pdn.odb flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl \
+build/$(1)/stamps/place: build/$(1)/3_pdn.odb flow/place.tcl flow/clone.tcl flow/spares.tcl flow/spare_sites.py flow/scan_stitch.tcl \
     flow/tie_share.tcl flow/groups.tcl flow/$(1)/settings.tcl $(4) $(SHARED) FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/place

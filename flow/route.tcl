@@ -76,6 +76,17 @@ route_touched_nets
 # repaired.
 estimate_parasitics -global_routing
 hold_scan_enables
+
+# The incremental route can leave a touched net on a long detour: in a
+# tile of release 1.3 one 124 um net read 1.45 ns and setup -0.412 ns,
+# where a fresh route of every net read +0.43 ns. Below the floor every
+# net is therefore routed afresh once before the floor is judged.
+if {1e9 * [sta::worst_slack_cmd max] < $route_setup_floor} {
+  utl::warn FLW 42 "route: setup below the floor after the incremental route, every net is routed again"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/6_route_congestion.rpt
+  estimate_parasitics -global_routing
+}
 tee -quiet -file $reports/6_route_global.txt {report_worst_slack -max -digits 3}
 tee -quiet -append -file $reports/6_route_global.txt {report_worst_slack -min -digits 3}
 tee -quiet -append -file $reports/6_route_global.txt {report_tns -digits 3}

@@ -21,6 +21,8 @@ foreach tie [list $tie_high $tie_low] {
   set old_ties 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
+    # Spare groups keep their own ties
+    if {[string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm $port_name] getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]]} continue
     if {$net ne "NULL"} {

@@ -115,6 +115,17 @@ set scan_chain_limit  250
 set scan_sync_first   {*.meta*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The spacing follows from the budget of 3% of the top's cells, about 57
+# groups of 13. On the placement of release 1.2, 185 um took 57 groups and
+# 200 um took 53, so the top takes 200 um and keeps the rest of the budget
+# for the clock cells of the spare flops.
+set spare_spacing     200.0
+set spare_margin      10.0
+set spare_step        9.60
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree builder's default doubles the spacing of the upper half of the

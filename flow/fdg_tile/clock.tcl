@@ -29,11 +29,15 @@ set gated_buffers $clock_count
 # that the balance can delay either kind alone.
 set port     [$clock_block findBTerm $clock_port]
 set port_net [$port getNet]
-set gate_loads    {}
+set gate_loads     {}
 set register_loads {}
+set spare_loads    {}
 foreach load [clock_loads $port_net] {
-  if {[[[lindex $load 0] getInst] getMaster] eq $gate_master} {
+  set inst [[lindex $load 0] getInst]
+  if {[$inst getMaster] eq $gate_master} {
     lappend gate_loads $load
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spare_loads $load
   } else {
     lappend register_loads $load
   }
@@ -46,6 +50,16 @@ set root_inputs {}
 foreach loads [list $gate_loads $register_loads] {
   if {![llength $loads]} continue
   lappend root_inputs {*}[clock_level $loads $clock_middle_buffer $clock_middle_reach clkgroup]
+}
+
+# The spare flops hang in groups of eight under one buffer of their own on
+# the root, so that no clock cell of the design drives them and the
+# balance delays them as one group.
+if {[llength $spare_loads]} {
+  set spare_inputs [clock_level $spare_loads $clock_middle_buffer $clock_middle_reach clkgroup]
+  set die [$clock_block getDieArea]
+  set whole_tile [expr {([$die dx] + [$die dy]) / double($clock_dbu)}]
+  lappend root_inputs {*}[clock_level $spare_inputs $clock_middle_buffer $whole_tile clkgroup]
 }
 while {[llength $root_inputs] > $clock_leaf_fanout} {
   set root_inputs [clock_level $root_inputs $clock_middle_buffer $clock_middle_reach clkroot]

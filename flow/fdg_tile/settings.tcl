@@ -31,6 +31,15 @@ set scan_chain_limit  250
 set scan_sync_first   {*.meta*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every logic cell within 150 um of a group. The margin covers legalisation
+# and repair moving logic cells after the groups are placed.
+set spare_spacing     150.0
+set spare_margin      10.0
+set spare_step        9.60
+
+# ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
 set signal_layers     Metal2-Metal4

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_sites.py : sites of the spare groups
+# ============================================================================
+# Run as: python3 flow/spare_sites.py PLAN SITES
+
+import sys
+
+BIN = 10.0
+
+
+def read_plan(path):
+    plan = {"row": [], "block": [], "cell": []}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if not fields:
+                continue
+            key, values = fields[0], [float(value) for value in fields[1:]]
+            if key in plan:
+                plan[key].append(values)
+            else:
+                plan[key] = values
+    for key in ("core", "radius", "footprint", "step", "row_height"):
+        if key not in plan:
+            sys.exit(f"spare_sites: {path} has no '{key}' line")
+    if not plan["cell"]:
+        sys.exit(f"spare_sites: {path} lists no logic cells")
+    return plan
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+# ----------------------------------------------------------------------------
+# Candidate sites
+# ----------------------------------------------------------------------------
+# A site is the lower left corner of a group two rows high. It must lie on
+# rows for its whole width and clear every blockage and macro.
+def candidates(plan):
+    width, height = plan["footprint"]
+    step_x, step_rows = plan["step"]
+    row_height = plan["row_height"][0]
+    rows = {}
+    for x0, y0, x1, y1 in plan["row"]:
+        rows.setdefault(round(y0, 3), []).append((x0, x1))
+    row_ys = sorted(rows)
+    sites = []
+    for index in range(0, len(row_ys) - 1, int(step_rows)):
+        y = row_ys[index]
+        upper = round(y + row_height, 3)
+        if upper not in rows:
+            continue
+        for x0, x1 in rows[y]:
+            x = x0
+            while x + width <= x1:
+                box = (x, y, x + width, y + height)
+                inside = any(a <= box[0] and box[2] <= b for a, b in rows[upper])
+                if inside and not any(overlaps(box, block) for block in plan["block"]):
+                    sites.append((x, y))
+                x += step_x
+    return sites
+
+
+# ----------------------------------------------------------------------------
+# Cover
+# ----------------------------------------------------------------------------
+# Logic cells are binned, and a site covers a bin when its group's centre
+# lies within the radius of every corner of the bin's cells. Bins are taken
+# from west to east: each uncovered one gets the site that reaches it and
+# covers the most uncovered bins. Sites that no longer cover a bin of their
+# own are then dropped.
+def cover(plan, sites):
+    radius = plan["radius"][0]
+    width, height = plan["footprint"]
+    bins = {}
+    for x, y in plan["cell"]:
+        key = (int(x // BIN), int(y // BIN))
+        box = bins.get(key)
+        bins[key] = (x, y, x, y) if box is None else (min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y))
+    boxes = [bins[key] for key in sorted(bins)]
+
+    centres = [(x + width / 2, y + height / 2) for x, y in sites]
+    reach = int(radius // BIN) + 2
+    by_bin = {}
+    for index, key in enumerate(sorted(bins)):
+        by_bin[key] = index
+    covers = []
+    covered_by = [[] for _ in boxes]
+    for site, (cx, cy) in enumerate(centres):
+        found = []
+        bx, by = int(cx // BIN), int(cy // BIN)
+        for i in range(bx - reach, bx + reach + 1):
+            for j in range(by - reach, by + reach + 1):
+                index = by_bin.get((i, j))
+                if index is None:
+                    continue
+                x0, y0, x1, y1 = boxes[index]
+                if max(abs(cx - x0), abs(cx - x1)) + max(abs(cy - y0), abs(cy - y1)) <= radius:
+                    found.append(index)
+                    covered_by[index].append(site)
+        covers.append(found)
+
+    uncovered = [True] * len(boxes)
+    chosen = []
+    for index in sorted(range(len(boxes)), key=lambda k: (boxes[k][0], boxes[k][1])):
+        if not uncovered[index]:
+            continue
+        if not covered_by[index]:
+            x0, y0, x1, y1 = boxes[index]
+            sys.exit(f"spare_sites: no site reaches the cells at ({x0:.1f}, {y0:.1f})")
+        best = max(covered_by[index], key=lambda site: (sum(uncovered[k] for k in covers[site]), -site))
+        chosen.append(best)
+        for k in covers[best]:
+            uncovered[k] = False
+
+    count = [0] * len(boxes)
+    for site in chosen:
+        for k in covers[site]:
+            count[k] += 1
+    for site in reversed(list(chosen)):
+        if all(count[k] > 1 for k in covers[site]):
+            chosen.remove(site)
+            for k in covers[site]:
+                count[k] -= 1
+    return sorted(chosen, key=lambda site: (sites[site][0], sites[site][1])), len(boxes)
+
+
+def main():
+    plan_path, sites_path = sys.argv[1:3]
+    plan = read_plan(plan_path)
+    sites = candidates(plan)
+    if not sites:
+        sys.exit("spare_sites: no legal site for a group")
+    chosen, bin_count = cover(plan, sites)
+    with open(sites_path, "w") as file:
+        for site in chosen:
+            file.write("site %.3f %.3f\n" % sites[site])
+    print(f"spare_sites: {len(chosen)} groups cover {bin_count} bins of logic cells "
+          f"within {plan['radius'][0]:.1f} um, from {len(sites)} legal sites")
+
+
+if __name__ == "__main__":
+    main()
