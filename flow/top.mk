@@ -40,6 +40,28 @@ $(TILE_VIEWS)/fdg_tile.lef: build/fdg_tile/stamps/abstract
 tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
 
 # ----------------------------------------------------------------------------
+# Tile views against the routed tile
+# ----------------------------------------------------------------------------
+# Each corner's view against the final tile and its parasitics. Every
+# corner runs, and the target fails at the end if any failed. It does not
+# build the views, since a goal outside ROUTED_GOALS would take them from
+# the placed tile.
+TILE_VIEW_CHECKS := build/checks/tile_views
+
+.PHONY: tile-views-check
+tile-views-check:
+	@mkdir -p $(TILE_VIEW_CHECKS)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  echo "=== tile_view_$$corner"; \
+	  env $(fdg_tile_ENV) TILE_VIEW_CORNER=$$corner TILE_VIEW_OUT=$(TILE_VIEW_CHECKS) timeout 1800 \
+	    $(OPENROAD) -log $(TILE_VIEW_CHECKS)/tile_view_$$corner.log scripts/tile_view_check.tcl \
+	    || failed="$$failed tile_view_$$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "tile-views-check: failed:$$failed"; exit 1; fi; \
+	echo "tile-views-check: every corner passed"
+
+# ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 $(eval $(call level_flow,fdg,top,design.json,constraints/fdg_func.sdc))

@@ -120,6 +120,114 @@ if {$cell_start < 0} { utl::error FLW 35 "views: cell $design_top not found in t
 set line_end [string first "\n" $text $cell_start]
 set text [string replace $text $line_end $line_end \
   "\n    cell_leakage_power : [format %.3f $leakage];\n"]
+
+# ----------------------------------------------------------------------------
+# Clock to output at each load
+# ----------------------------------------------------------------------------
+# write_timing_model builds each output's table from its driving cell's
+# own Liberty table, so the port wire's resistance never sees the load.
+# On run 17's tile that left the late clock-to-output up to 12.3 ps early
+# at 259 fF. The tables are measured here instead, without derates as in
+# the model, and the parasitics are read again after every set_load
+# because the timer keeps the reduced model of its first timing. Each
+# table then counts the chip's load alone, so the output pins'
+# capacitance, the level's own port wire, is written as 0.
+#
+# The loads keep the points of sg13g2_buf_4's tables, which drives every
+# output, and add 10, 20, 56.8 and 300 fF. Between 259.2 and 432 fF the
+# tile's figures left a straight line by up to 7.5 ps, and the top loads
+# its scan outputs with up to 278 fF.
+set output_loads {0.0010 0.0100 0.0200 0.0568 0.0936 0.1560 0.2592 0.3000 0.4320 0.7200 1.2000}
+unset_timing_derate
+if {$stage >= 6} {
+  proc refresh_parasitics {} { read_spef -corner slow $::spef }
+} else {
+  proc refresh_parasitics {} { estimate_parasitics -placement }
+}
+
+proc group_end {text start} {
+  set depth 0
+  for {set at [string first "\{" $text $start]} {$at < [string length $text]} {incr at} {
+    switch -- [string index $text $at] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return $at } }
+    }
+  }
+  utl::error FLW 36 "views: unbalanced group at $start in the model"
+}
+
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
+set table_pattern {(\n\s*@table\(\w+\)\s*\{\s*index_1\(")[^"]+("\);\s*values\(")[^"]+("\);)}
+set outputs [all_outputs]
+foreach port $outputs {
+  set name  [get_full_name $port]
+  set start [string first "pin(\"$name\") \{" $text]
+  if {$start < 0} { utl::error FLW 37 "views: output $name not found in the model" }
+  set block [string range $text $start [group_end $text $start]]
+  if {[regexp -all {timing\(\)} $block] != 1 || ![regexp {related_pin : "([^"]+)";\s*timing_type : rising_edge;} $block -> related]
+      || $related ni $clock_names} {
+    utl::error FLW 38 "views: $name has other arcs than one clock-to-output"
+  }
+  foreach table {cell_rise rise_transition cell_fall fall_transition} {
+    if {![regexp [string map [list @table $table] $table_pattern] $block]} {
+      utl::error FLW 39 "views: no $table table of $name in the model"
+    }
+  }
+}
+
+# The scene fast has no parasitics here, so arrivals and slews are read
+# from the scene slow alone.
+set slow_scene [list [sta::find_scene slow]]
+set measured   [dict create]
+foreach load $output_loads {
+  set_load $load $outputs
+  refresh_parasitics
+  sta::find_timing
+  foreach port $outputs {
+    set name   [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) [v^]max (\S+) ([v^]) } [$path tag] -> scene clock mark]} continue
+        if {$scene ne "slow"} continue
+        if {$mark ne "^"} { utl::error FLW 58 "views: $name is launched on a falling edge of $clock" }
+        set key [list $name $edge [format %.6f $load]]
+        set arrival [expr {[$path arrival] * 1e9}]
+        set slew    [sta::Vertex_slew_scenes_string $vertex $edge $slow_scene max 0 6]
+        if {![string is double -strict $slew]} { utl::error FLW 61 "views: no slew at $name" }
+        if {![dict exists $measured $key] || $arrival > [lindex [dict get $measured $key] 0]} {
+          dict set measured $key [list $arrival $slew]
+        }
+      }
+      $paths finish
+    }
+  }
+}
+
+set load_index [join [lmap load $output_loads { format %.5f $load }] ", "]
+foreach port $outputs {
+  set name  [get_full_name $port]
+  set start [string first "pin(\"$name\") \{" $text]
+  set end   [group_end $text $start]
+  set block [string range $text $start $end]
+  regsub {(\n\s*capacitance :) [0-9.]+;} $block "\\1 0.0000;" block
+  foreach {table edge field} {cell_rise rise 0 rise_transition rise 1 cell_fall fall 0 fall_transition fall 1} {
+    set values {}
+    foreach load $output_loads {
+      set key [list $name $edge [format %.6f $load]]
+      if {![dict exists $measured $key]} { utl::error FLW 59 "views: no $edge arrival at $name at $load pF" }
+      lappend values [format %.5f [lindex [dict get $measured $key] $field]]
+    }
+    regsub [string map [list @table $table] $table_pattern] $block "\\1$load_index\\2[join $values ,]\\3" block
+  }
+  set text [string replace $text $start $end $block]
+}
+regsub -all {(lu_table_template\(\w+\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\(")[^"]+} \
+  $text "\\1$load_index" text
+puts "views: [llength $outputs] outputs measured at [llength $output_loads] loads from [lindex $output_loads 0] to [lindex $output_loads end] pF"
+
 set file [open $model w]
 puts -nonewline $file $text
 close $file
