@@ -146,7 +146,8 @@ top-views: $(TOP_LIBS) $(TOP_VIEWS)/fdg.lef $(TOP_SDCS)
 # The top's netlist and parasitics hold the tiles as instances, so the
 # tile's own netlist and parasitics go with them. Each netlist comes twice:
 # a logical one without fill cells and supply pins, for timing and
-# simulation, and a physical one with both, for LVS.
+# simulation, and a physical one with both, for LVS. The spare lists give
+# each level's spare groups, with the pins that each spare tie holds.
 handoff: top-views build/fdg/7_final.gds build/fdg_tile/7_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -160,12 +161,17 @@ handoff: top-views build/fdg/7_final.gds build/fdg_tile/7_final.gds
 	  cp build/fdg/7_final_$$corner.spef $(HANDOFF)/fdg_$$corner.spef; \
 	  cp build/fdg_tile/7_final_$$corner.spef $(HANDOFF)/fdg_tile_$$corner.spef; \
 	done
+	$(fdg_ENV) SPARE_LIST=$(HANDOFF)/fdg_spares.txt \
+	  $(OPENROAD) -log build/fdg/logs/spare_list.log scripts/spare_list.tcl
+	$(fdg_tile_ENV) SPARE_LIST=$(HANDOFF)/fdg_tile_spares.txt \
+	  $(OPENROAD) -log build/fdg_tile/logs/spare_list.log scripts/spare_list.tcl
 	@ls -l $(HANDOFF)
 
 # The views in build/handoff against the routed top: each timing model,
-# early and late together, and both abstracts against their GDS and
-# netlists. Every check runs, and the target fails at the end if any
-# failed. It does not rebuild the views.
+# early and late together, both abstracts against their GDS and netlists,
+# and each spare list against a fresh one that holds at least one group.
+# Every check runs, and the target fails at the end if any failed. It does
+# not rebuild the views.
 HANDOFF_CHECKS := build/checks/handoff
 HANDOFF_ENV    := LEVEL=fdg BUILD=build/fdg LIBERTY_OUT=$(HANDOFF_CHECKS)
 
@@ -190,28 +196,46 @@ handoff-check:
 	timeout 600 $(PYTHON_EXE) scripts/lef_check.py --level fdg_tile --lef $(TILE_VIEWS)/fdg_tile.lef \
 	  --gds build/fdg_tile/7_final.gds --netlist $(HANDOFF)/fdg_tile_logical.v \
 	  --physical $(HANDOFF)/fdg_tile_physical.v || failed="$$failed tile_lef"; \
+	for level in fdg fdg_tile; do \
+	  echo "=== $${level}_spares"; \
+	  list=$(HANDOFF)/$${level}_spares.txt; \
+	  env LEVEL=$$level BUILD=build/$$level SPARE_LIST=$(HANDOFF_CHECKS)/$${level}_spares.txt timeout 600 \
+	    $(OPENROAD) -log $(HANDOFF_CHECKS)/$${level}_spares.log scripts/spare_list.tcl \
+	  && cmp $$list $(HANDOFF_CHECKS)/$${level}_spares.txt \
+	  && { grep -q '^group ' $$list || { echo "$$list: no spare groups"; false; }; } \
+	  || failed="$$failed $${level}_spares"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every check passed"
 
 # ----------------------------------------------------------------------------
 # Area and clock targets
 # ----------------------------------------------------------------------------
-# Cell counts of both routed levels and the top's extracted clock arrival
-# at the slow corner, against scripts/targets.toml
+# Cell counts and spare groups of both routed levels and the top's extracted
+# clock arrival at the slow corner, against scripts/targets.toml. Old
+# reports are removed first, so that a session that fails leaves none.
 TARGET_CHECKS := build/checks/targets
 
 .PHONY: targets-check
 targets-check:
 	@mkdir -p $(TARGET_CHECKS)
+	rm -f $(TARGET_CHECKS)/*_cells.* $(TARGET_CHECKS)/*_spares.* $(TARGET_CHECKS)/clock_slow.log
 	env $(TILE_ENV) CELL_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/cell_counts.tcl \
 	  > $(TARGET_CHECKS)/tile_cells.log
 	env $(TOP_ENV) CELL_DB=build/fdg/7_final.odb $(OPENROAD) scripts/cell_counts.tcl \
 	  > $(TARGET_CHECKS)/top_cells.log
+	env $(TILE_ENV) SPARE_DB=build/fdg_tile/7_final.odb $(OPENROAD) scripts/spare_check.tcl \
+	  > $(TARGET_CHECKS)/tile_spares.log
+	env $(TOP_ENV) SPARE_DB=build/fdg/7_final.odb $(OPENROAD) scripts/spare_check.tcl \
+	  > $(TARGET_CHECKS)/top_spares.log
 	env $(TOP_ENV) CORNER=slow $(OPENROAD) scripts/clock_report.tcl > $(TARGET_CHECKS)/clock_slow.log
-	sed -n '/^cells of /,$$p' $(TARGET_CHECKS)/tile_cells.log > $(TARGET_CHECKS)/tile_cells.txt
-	sed -n '/^cells of /,$$p' $(TARGET_CHECKS)/top_cells.log > $(TARGET_CHECKS)/top_cells.txt
+	for report in tile_cells top_cells; do \
+	  sed -n '/^cells of /,$$p' $(TARGET_CHECKS)/$$report.log > $(TARGET_CHECKS)/$$report.txt; done
+	for report in tile_spares top_spares; do \
+	  sed -n '/^spares of /,$$p' $(TARGET_CHECKS)/$$report.log > $(TARGET_CHECKS)/$$report.txt; done
 	python3 scripts/targets_check.py --tile-cells $(TARGET_CHECKS)/tile_cells.txt \
-	  --top-cells $(TARGET_CHECKS)/top_cells.txt --clock $(TARGET_CHECKS)/clock_slow.log
+	  --top-cells $(TARGET_CHECKS)/top_cells.txt --tile-spares $(TARGET_CHECKS)/tile_spares.txt \
+	  --top-spares $(TARGET_CHECKS)/top_spares.txt --clock $(TARGET_CHECKS)/clock_slow.log
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

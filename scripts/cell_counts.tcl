@@ -30,8 +30,10 @@ if {$block eq "NULL"} {
 # Classes
 # ----------------------------------------------------------------------------
 # The first class that takes a cell keeps it, so the rules on masters come
-# ahead of the rules on names.
+# ahead of the rules on names. Spares come first of all, so that their ties,
+# diodes, flops and clock buffers count in no other class.
 set classes {
+  spare      "Spare cells"
   macro      "Macros and hard blocks"
   physical   "Fill, decap and tap"
   diode      "Antenna diodes"
@@ -83,6 +85,7 @@ proc class_of {inst} {
   set master [$inst getMaster]
   set cell   [$master getName]
 
+  if {[string match spare_* $name] || [dict exists $::spare_clock $inst]} { return spare }
   if {[$master isBlock]} { return macro }
   if {[matches_any $::physical_master $cell]} { return physical }
   if {$cell eq $::antenna_diode} { return diode }
@@ -97,6 +100,52 @@ proc class_of {inst} {
   if {[matches_any $::flop_master $cell]} { return flop }
   if {[regexp $::synthesis_name $name]} { return logic }
   return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock cells of the spares
+# ----------------------------------------------------------------------------
+# A buffer, inverter or delay cell on a clock net whose every sink, followed
+# through further such cells, is a spare flop was added for the spares, so
+# it counts with them and not with the tree. Antenna diodes that routing
+# hangs on such a net are not sinks.
+set clock_cell_master {^sg13g2_(buf|inv|dlygate)}
+
+proc is_spare_flop {inst} {
+  expr {[string match spare_* [$inst getName]] && [matches_any [concat $::scan_master $::flop_master] [[$inst getMaster] getName]]}
+}
+
+proc feeds_only_spares {inst} {
+  if {[dict exists $::spare_feed $inst]} { return [dict get $::spare_feed $inst] }
+  dict set ::spare_feed $inst 0
+  set sinks 0
+  set only_spares 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { set only_spares 0 }
+    foreach sink [$net getITerms] {
+      if {$sink eq $iterm || ![$sink isInputSignal]} continue
+      set load [$sink getInst]
+      if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      incr sinks
+      if {[is_spare_flop $load]} continue
+      if {[regexp $::clock_cell_master [[$load getMaster] getName]] && [drives_clock $load] && [feeds_only_spares $load]} continue
+      set only_spares 0
+    }
+  }
+  set result [expr {$sinks > 0 && $only_spares}]
+  dict set ::spare_feed $inst $result
+  return $result
+}
+
+set spare_feed  [dict create]
+set spare_clock [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  if {![regexp $clock_cell_master [[$inst getMaster] getName]] || ![drives_clock $inst]} continue
+  if {[feeds_only_spares $inst]} { dict set spare_clock $inst 1 }
 }
 
 # ----------------------------------------------------------------------------

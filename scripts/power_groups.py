@@ -24,13 +24,15 @@ GROUPS = [
     ("repair",    "Timing repair buffers"),
     ("hold",      "Hold buffers"),
     ("tie",       "Ties"),
+    ("spare",     "Spare cells"),
     ("sram",      "SRAM macros"),
     ("tile",      "Tiles (own sign-off)"),
     ("physical",  "Fill, tap and diodes"),
     ("other",     "Other"),
 ]
 
-# The same rules as cell_counts.tcl, in the same order
+# The rules of cell_counts.tcl, in its order. Clock cells that drive only
+# spare flops stay with the tree here.
 TREE_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgroup|clkpad|clktrunk|clktrim)")
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|place|fanout|load_slew|input|output|clone)[0-9]+$")
@@ -182,6 +184,8 @@ def group_of(name, cell, netlist, clocks, tile_master):
         return "sram"
     if not cell.startswith("sg13g2_"):
         return "other"
+    if name.startswith("spare_"):
+        return "spare"
     if any(word in cell for word in ("fill", "decap", "tap", "antenna")):
         return "physical"
     if cell in ("sg13g2_tiehi", "sg13g2_tielo"):
