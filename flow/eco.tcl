@@ -239,10 +239,11 @@ if {[info exists clock_trim_span]} {
 # the resizer counts it as a load. The diodes are therefore taken off their
 # nets while the design rules are repaired: a net of eight loads and a
 # diode was split on run 16, and its old buf_1 was left driving the far
-# diode, 348 fF once rerouted on a copy of that top (limit 300 fF).
+# diode, 348 fF once rerouted on a copy of that top (limit 300 fF). Spare
+# cells (spare_*) keep their open pins.
 set diodes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $antenna_diode} continue
+  if {[[$inst getMaster] getName] ne $antenna_diode || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
     lappend diodes [list $iterm [$iterm getNet]]

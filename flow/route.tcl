@@ -107,6 +107,93 @@ if {$global_setup < $route_setup_floor} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+# The checker reads a macro pin's gate and diffusion area but not the
+# macro's own wire behind the pin, and it counts the pin's diffusion from
+# the pin's layer up (run record 17). The macros' abstracts are read here
+# for the inputs that state the ratio of that wire and for the outputs
+# that state no diffusion.
+set macro_inputs {}
+set late_outputs {}
+foreach lef $macro_lefs {
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set pin ""
+  foreach line $lines {
+    regexp {^MACRO (\S+)} $line -> macro
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set direction ""
+      set gate      0
+      set ratio     0
+      set diffusion 0
+    }
+    regexp {DIRECTION (\S+)} $line -> direction
+    regexp {ANTENNAGATEAREA (\S+) LAYER (\S+)} $line -> gate layer
+    regexp {ANTENNAMAXAREACAR (\S+)} $line -> ratio
+    if {[string match "*ANTENNADIFFAREA*" $line]} { set diffusion 1 }
+    if {![regexp {^  END (\S+)} $line -> name] || $name ne $pin} continue
+    if {$direction eq "INPUT" && $gate > 0 && $ratio > 0} {
+      lappend macro_inputs $macro $pin $gate $ratio $layer
+    }
+    if {$direction eq "OUTPUT" && !$diffusion} { lappend late_outputs $macro/$pin }
+  }
+}
+
+# An input's gate area is cut by the share of the limit that the macro's
+# own wire takes, so that the repair stops the top's wire where the sum
+# reaches the limit. The kit's SRAMs state that share as ANTENNAMAXAREACAR,
+# which the checker does not read (A_DIN[15] of bank 2: 190.4 to the
+# checker, 200.6 in the stricter deck). The tile's checker copy of its
+# abstract has its gate areas cut already (flow/antenna_lef.py).
+set tech [[ord::get_db] getTech]
+foreach {macro pin gate ratio layer} $macro_inputs {
+  set limit [[[$tech findLayer $layer] getDefaultAntennaRule] getCAR]
+  set model [[[[ord::get_db] findMaster $macro] findMTerm $pin] createDefaultAntennaModel]
+  $model addGateAreaEntry [expr {$gate * max(0.05, 1.0 - $ratio / $limit)}] [$tech findLayer $layer]
+}
+puts "route: [expr {[llength $macro_inputs] / 5}] macro inputs with their own wire's ratio taken from the gate area"
+
+# An output without diffusion in the checker's copy has a driver that
+# joins the pin only above the pin's layer (place18667 at 551 behind tile
+# 1's scan_out[4], joined on Metal4). It gets a diode in the row beside
+# the pin, which protects the net's gates from the lowest layers and
+# covers the macro's own wire below the join.
+if {[llength $late_outputs]} {
+  set block        [ord::get_db_block]
+  set um           [$block getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set edge_diodes  0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || "$master/[[$iterm getMTerm] getName]" ni $late_outputs} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+        set y [expr {[$box yMin] - round($row_height * $um)}]
+      } else {
+        set y [$box yMax]
+      }
+      set diode [odb::dbInst_create $block $diode_master "edge_diode_$edge_diodes"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr edge_diodes
+    }
+  }
+  global_connect
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    utl::warn FLW 43 "route: $message after the edge diodes, every net is routed again"
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/6_route_congestion.rpt
+  }
+  puts "route: $edge_diodes diodes beside macro outputs whose diffusion joins above the pin"
+}
+
 repair_antennas $antenna_diode -iterations $antenna_iterations
 global_connect
 check_placement -verbose

@@ -36,6 +36,10 @@ $(TILE_VIEWS)/fdg_tile.lef: build/fdg_tile/stamps/abstract
 	$(OPENROAD_PYTHON) flow/antenna_lef.py build/fdg_tile/$(VIEW_SOURCE) \
 	  $(TILE_VIEWS)/fdg_tile_bare.lef $@ > build/fdg_tile/logs/abstract_antenna.log
 
+# flow/antenna_lef.py writes the checker's copy beside the abstract
+$(TILE_VIEWS)/fdg_tile_checker.lef: $(TILE_VIEWS)/fdg_tile.lef
+	@test -f $@
+
 .PHONY: tile-views
 tile-views: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
 
@@ -70,7 +74,7 @@ $(eval $(call level_flow,fdg,top,design.json,constraints/fdg_func.sdc))
 # and the final stage merges the tile's own layout. The floorplan reads the
 # abstract into the database that every later stage starts from.
 build/fdg/stamps/synth: $(TILE_LIBS) $(TILE_VIEWS)/fdg_tile.lef
-build/fdg/stamps/floorplan: $(TILE_VIEWS)/fdg_tile.lef
+build/fdg/stamps/floorplan: $(TILE_VIEWS)/fdg_tile.lef $(TILE_VIEWS)/fdg_tile_checker.lef
 build/fdg/stamps/final: build/fdg_tile/7_final.gds
 
 # ----------------------------------------------------------------------------
@@ -209,6 +213,20 @@ handoff-check:
 	echo "handoff-check: every check passed"
 
 # ----------------------------------------------------------------------------
+# Antenna check
+# ----------------------------------------------------------------------------
+# The kit's antenna deck made stricter, as the sign-off command's notes give
+# it, on the top's GDS with the tiles in it and on the tile's own GDS, with
+# each gate over the ratio of 200 mapped to its instance, pin and net. It
+# fails on any gate over 220. Each level takes up to half an hour, and the
+# two run at once on half the threads each. It does not rebuild the GDS.
+ANTENNA_CHECKS := build/checks/antenna
+
+.PHONY: antenna-check
+antenna-check:
+	$(PYTHON_EXE) scripts/antenna_check.py --build build --out $(ANTENNA_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Area and clock targets
 # ----------------------------------------------------------------------------
 # Cell counts and spare groups of both routed levels and the top's extracted
@@ -243,7 +261,8 @@ targets-check:
 # Both levels are built to GDS, then the sign-off command runs on the tile
 # and on the top, which needs the tile's report, and then the project's
 # own checks. Every step runs, and the target fails at the end if any
-# step failed.
+# step failed. The antenna check takes as long as a sign-off run, so it
+# starts first in the background and is collected as the last step.
 # The view checks are called as a plain make, since make runs a recipe
 # line that names its own MAKE variable even under make -n, and this
 # recipe would then start every sign-off run.
@@ -255,6 +274,8 @@ TOP_ENV      := LEVEL=fdg BUILD=build/fdg THREADS=$(THREADS)
 signoff: tile-final top-final handoff
 	@failed=""; \
 	step() { name=$$1; shift; echo "=== $$name: $$*"; "$$@" || failed="$$failed $$name"; }; \
+	mkdir -p $(ANTENNA_CHECKS); \
+	make --no-print-directory antenna-check > $(ANTENNA_CHECKS)/antenna_check.log 2>&1 & antenna=$$!; \
 	step tile_signoff signoff run signoff/fdg_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdg_tile; \
 	step top_signoff  signoff run signoff/fdg.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdg; \
 	step latency      python3 scripts/latency.py; \
@@ -272,7 +293,10 @@ signoff: tile-final top-final handoff
 	step floorplan    env TOP_DB=build/fdg/7_final.odb $(OPENROAD) scripts/floorplan_check.tcl; \
 	step flat_timing  sta -no_init -no_splash -exit scripts/flat_timing.tcl; \
 	step handoff_check make --no-print-directory handoff-check; \
+	step tile_views   make --no-print-directory tile-views-check; \
 	step targets      make --no-print-directory targets-check; \
+	step antenna      wait $$antenna; \
+	tail -n 25 $(ANTENNA_CHECKS)/antenna_check.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -265,3 +265,17 @@ set eco_wire_capacitance 2.35e-04
 # latest register, on extracted parasitics, get one delay cell in the ECO
 # stage. The specification's bar on the extracted spread is 0.40 ns.
 set clock_trim_span   0.34
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The top reads the tile through the checker's copy of its abstract
+# (flow/antenna_lef.py), whose figures make OpenROAD's antenna checker
+# count the tile's own wire and the layer on which a tile output's driver
+# joins its pin (run record 17). The hand-off and sign-off read the
+# abstract with the layout's figures. The copy is written by the abstract's
+# recipe, and a change to antenna_lef.py that alters only the copy does not
+# restage the top by itself.
+set macro_lefs [lmap lef $macro_lefs {
+  expr {$lef eq "$tile_views/fdg_tile.lef" ? "$tile_views/fdg_tile_checker.lef" : $lef}
+}]

@@ -194,6 +194,7 @@ command that judges every level. Build products go to `build/`.
 | `make top-eco` | Repair of the routed top on its extracted parasitics, changed nets rerouted |
 | `make handoff` | GDS, LEF with antenna figures, early and late timing models per corner and mode, logical and physical netlists, SPEF and SDC of the top in `build/handoff/` |
 | `make handoff-check` | The timing models against the routed top, and both abstracts against their GDS and netlists |
+| `make antenna-check` | The kit's antenna deck made stricter, on the top's GDS with its tiles and on the tile's GDS. It lists every gate over a ratio of 200 with its cell, pin and net in `build/checks/antenna/` and fails on any over 220 |
 | `make signoff` | Every level from a clean checkout, then `signoff run` on the tile and the top and the project's own checks |
 | `make targets-check` | Cell, tie and clock tree counts and the top's extracted clock spread and insertion against `scripts/targets.toml` |
 | `scripts/ci.sh` | The test command, run by CI at every landing |
