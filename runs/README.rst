@@ -274,3 +274,14 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 (sign-off drc)
      - tile 228,881, top 427,442 own cells (sign-off)
      - 16
+   * - 17b
+     - top
+     - 1f8cdde with the change of 29ea205
+     - run 17's top from its clock tree database to GDS with the fix of record 17, not signed off
+     - -0.084 (flow, extracted, after the ECO)
+     - -0.08 (flow)
+     - +0.028 (flow)
+     - 0
+     - 0 router violations
+     - 2,551,767 with macros (flow, route stage)
+     - 17
