@@ -29,6 +29,7 @@ UNIT_TITLES = {
 UNIT_COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x17becf,
                 0xbcbd22, 0xe377c2, 0x8c564b]
 CLOCK_COLOUR = 0x000000
+SPARE_COLOUR = 0xff00ff
 OTHER_COLOUR = 0xc8c8c8
 BLOCK_FILL = 0xf0f0f0
 BLOCK_FRAME = 0x505050
@@ -37,6 +38,11 @@ CLOCK_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|clkleaf|clkmid|clkroot|clkgr
 REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|place|fanout|load_slew|input|output|clone|hold)\d+$")
 LEFT_OUT_MASTER = re.compile(r"fill|decap|tap")
 GREY_MASTER = re.compile(r"antenna|tiehi|tielo")
+SPARE_NAME = re.compile(r"^spare_(g\d+)_")
+
+# A spare group is a few pixels wide, so it is drawn with a frame this far
+# around its cells, in um.
+SPARE_FRAME = 25.0
 
 # A net with more pins than this (reset, scan enable, broadcast) does not
 # carry a cell's unit to its neighbours.
@@ -308,7 +314,9 @@ def classify_units(layout):
     for name, cell in cells.items():
         if cell["block"] or LEFT_OUT_MASTER.search(cell["master"]):
             continue
-        if name in clock:
+        if SPARE_NAME.match(name):
+            kind[name] = "spare"
+        elif name in clock:
             kind[name] = "clock"
         elif GREY_MASTER.search(cell["master"]):
             kind[name] = "other"
@@ -375,26 +383,43 @@ def unit_map(layout, png, width, source):
     unit_layers = {name: canvas.layer(UNIT_COLOURS[number % len(UNIT_COLOURS)])
                    for number, name in enumerate(shown)}
     clock_layer = canvas.layer(CLOCK_COLOUR)
+    spare_layer = canvas.layer(SPARE_COLOUR)
+    spare_frame_layer = canvas.layer(SPARE_COLOUR, hollow=True, line_width=2)
     text_layer = canvas.text_layer()
 
     canvas.box(die_layer, layout["die"])
     draw_blocks(canvas, layout["cells"], block_layer, text_layer)
     for name, what in kind.items():
         box = layout["cells"][name]["box"]
-        if what == "clock":
+        if what == "spare":
+            canvas.box(spare_layer, box)
+        elif what == "clock":
             canvas.box(clock_layer, box)
         elif unit.get(name) in unit_layers:
             canvas.box(unit_layers[unit[name]], box)
         else:
             canvas.box(other_layer, box)
 
+    groups = {}
+    for name, what in kind.items():
+        if what == "spare":
+            group = SPARE_NAME.match(name).group(1)
+            box = layout["cells"][name]["box"]
+            groups[group] = box if group not in groups else groups[group] + box
+    for box in groups.values():
+        canvas.box(spare_frame_layer, box.enlarged(SPARE_FRAME, SPARE_FRAME))
+
     entries = []
     for name in shown:
         title = f"{name} {UNIT_TITLES[name]}" if name in UNIT_TITLES else name
         entries.append((unit_layers[name], f"{title} ({counts[name]:,})"))
     clock_count = sum(1 for what in kind.values() if what == "clock")
-    other_count = sum(1 for name, what in kind.items() if what != "clock" and unit.get(name) not in unit_layers)
+    spare_count = sum(1 for what in kind.values() if what == "spare")
+    other_count = sum(1 for name, what in kind.items()
+                      if what not in ("clock", "spare") and unit.get(name) not in unit_layers)
     entries.append((clock_layer, f"clock tree and gates ({clock_count:,})"))
+    if groups:
+        entries.append((spare_layer, f"spare groups, framed ({len(groups)} groups, {spare_count:,} cells)"))
     entries.append((other_layer, f"repair and hold buffers, ties, diodes ({other_count:,})"))
     bottom = draw_legend(canvas, text_layer, entries, layout["die"], row)
     canvas.text(text_layer, f"{layout['design']}: standard cells by unit, from {source}", layout["die"].left, bottom)
