@@ -107,8 +107,30 @@ if {[info exists ::env(FLAT_CASE)]} {
   }
   puts "CASE $mode $corner$results"
 
+  # A driver whose net has no load (the open outputs of the spare cells)
+  # has no wire to annotate, so only drivers with a load are counted.
   if {$parasitics} {
-    report_parasitic_annotation
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set section ""
+    set counts [dict create unannotated 0 partially 0 unloaded 0]
+    foreach row [split $annotation \n] {
+      if {[regexp {^Found \d+ (partially )?unannotated drivers} $row -> partial]} {
+        set section [expr {$partial ne "" ? "partially" : "unannotated"}]
+        continue
+      }
+      set name [string trim $row]
+      if {$section eq "" || $name eq ""} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts "CASE $mode $corner ERROR unparsed annotation line '$row'"
+        exit 1
+      }
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"]
+      if {[llength $loads]} { dict incr counts $section } else { dict incr counts unloaded }
+    }
+    puts "Found [dict get $counts unannotated] unannotated drivers."
+    puts "Found [dict get $counts partially] partially unannotated drivers."
+    puts "Left out [dict get $counts unloaded] unannotated drivers without a load."
   }
   report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
   report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3
