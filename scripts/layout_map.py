@@ -40,9 +40,9 @@ LEFT_OUT_MASTER = re.compile(r"fill|decap|tap")
 GREY_MASTER = re.compile(r"antenna|tiehi|tielo")
 SPARE_NAME = re.compile(r"^spare_(g\d+)_")
 
-# A spare group is a few pixels wide, so it is drawn with a frame this far
-# around its cells, in um.
-SPARE_FRAME = 25.0
+# A spare group is a few pixels wide, so it is drawn with a frame this many
+# pixels around its cells.
+SPARE_FRAME = 7
 
 # A net with more pins than this (reset, scan enable, broadcast) does not
 # carry a cell's unit to its neighbours.
@@ -407,7 +407,7 @@ def unit_map(layout, png, width, source):
             box = layout["cells"][name]["box"]
             groups[group] = box if group not in groups else groups[group] + box
     for box in groups.values():
-        canvas.box(spare_frame_layer, box.enlarged(SPARE_FRAME, SPARE_FRAME))
+        canvas.box(spare_frame_layer, box.enlarged(SPARE_FRAME * canvas.pixel, SPARE_FRAME * canvas.pixel))
 
     entries = []
     for name in shown:
@@ -419,7 +419,7 @@ def unit_map(layout, png, width, source):
                       if what not in ("clock", "spare") and unit.get(name) not in unit_layers)
     entries.append((clock_layer, f"clock tree and gates ({clock_count:,})"))
     if groups:
-        entries.append((spare_layer, f"spare groups, framed ({len(groups)} groups, {spare_count:,} cells)"))
+        entries.append((spare_layer, f"spare groups ({len(groups)}, {spare_count:,} cells)"))
     entries.append((other_layer, f"repair and hold buffers, ties, diodes ({other_count:,})"))
     bottom = draw_legend(canvas, text_layer, entries, layout["die"], row)
     canvas.text(text_layer, f"{layout['design']}: standard cells by unit, from {source}", layout["die"].left, bottom)
