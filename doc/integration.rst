@@ -15,7 +15,7 @@ section 8. The ports and their behaviour are given in Pumori-FDG
 focal-delay generator interface, section 2.
 
 The origin is the south-west corner of the die, and every position below is
-in um from it. The figures of this document come from run 17, the release
+in um from it. The figures of this document come from run 18, the release
 build of the frozen RTL that the views were written from.
 
 1.1 Layers
@@ -110,7 +110,7 @@ and both run at 25 MHz in scan shift (specification, section 5.1). They enter
 on Metal3 on the west edge, at y 399.42 and 403.62, and the block's own trees
 start at the pins.
 
-The insertion delays below are those of run 17. First sink and Last
+The insertion delays below are those of run 18. First sink and Last
 register are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge at a clock transition of 0.0966
 ns, with the block's derate (early on the first sink, late on the last
@@ -120,7 +120,7 @@ view's own insertion delay. The mean is that of the SDC's
 are written but without derate (no port driver, no source latency), at the
 same clock transition.
 
-.. list-table:: Clock insertion, run 17
+.. list-table:: Clock insertion, run 18
    :header-rows: 1
 
    * - Port
@@ -130,24 +130,24 @@ same clock transition.
      - Mean (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.440
-     - 3.288
-     - 2.905
+     - 2.389
+     - 3.182
+     - 2.824
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.100
-     - 1.505
-     - 1.284
+     - 1.071
+     - 1.432
+     - 1.245
    * - ``clk_cfg``
      - slow_1p08V_125C
-     - 0.880
-     - 1.280
-     - 1.136
+     - 0.951
+     - 1.296
+     - 1.163
    * - ``clk_cfg``
      - fast_1p32V_m40C
-     - 0.371
-     - 0.528
-     - 0.471
+     - 0.397
+     - 0.532
+     - 0.484
 
 The tiles' clock pins are fed about 1.3 ns (slow) and 0.5 ns (fast) ahead
 of the top's registers, so that the tiles' own trees end with them
@@ -156,8 +156,8 @@ sink with the mean above as its insertion delay, and the registers that
 exchange data with the block (the beamformer's, the transmit controller's
 and the chip's register-port logic) must be balanced to it. Taken midway
 between their early and late arrival, the port registers of ``clk_core`` lie
-within 0.15 ns of its mean at slow and 0.13 ns at fast, and those of
-``clk_cfg`` within 0.20 ns and 0.08 ns.
+within 0.17 ns of its mean at slow and 0.09 ns at fast, and those of
+``clk_cfg`` within 0.16 ns and 0.06 ns.
 
 5 Port budgets
 ==============
@@ -267,10 +267,10 @@ that run side by side for over 50 um, which nothing of the block touches.
 
 The specification's static drop of 3% per rail is shared between the block's
 levels, 1.5% in the tile and 1.5% at the top, counted from the TopMetal1
-straps. The chip's own drop to the straps is outside that share. Run 17
-measured 0.27% (3.21 mV) at the top and 0.32% in the tile, 0.59% together,
-at 196 mW over the workload's stream at typical. That is about 163 mA from
-1.2 V, or 3.8 mA for each strap.
+straps. The chip's own drop to the straps is outside that share. Run 18
+measured 0.27% (3.28 mV) at the top and 0.32% in the tile, 0.60% together,
+at 199 mW over the workload's stream at typical. That is about 166 mA from
+1.2 V, or 3.9 mA for each strap.
 
 7 Resets
 ========
@@ -305,9 +305,10 @@ host sets ``run`` (interface, section 4.3).
 The block has 56 scan chain pairs, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 15 are the top's, and chains 16 + 10t to
 25 + 10t are the ten chains of tile ``u_tile<t>``. The lengths below are
-those of run 17, traced on its routed databases.
+those of run 18, traced on its routed databases. They include one spare
+flop of each spare group (section 11), two of them in chain 0.
 
-.. list-table:: Scan chains, run 17
+.. list-table:: Scan chains, run 18
    :header-rows: 1
 
    * - Ports
@@ -319,17 +320,17 @@ those of run 17, traced on its routed databases.
      - top
      - ``clk_cfg``
      - 1
-     - 85
+     - 87
    * - ``scan_in[15:1]``, ``scan_out[15:1]``
      - top
      - ``clk_core``
      - 15
-     - 225 or 226
+     - 228 in chain 1, 229 in the others
    * - ``scan_in[55:16]``, ``scan_out[55:16]``
      - tiles, 10 each
      - ``clk_core``
      - 40
-     - 159, or 160 in a tile's chains 4 and 9
+     - 161, or 162 in a tile's chains 3, 6 and 9
 
 No chain is longer than the specification's 250 flops, and every chain lies
 in one clock domain, so shifting needs no lockup latch (specification,
@@ -352,7 +353,7 @@ routing blockage at the chip.
 ========
 
 ``make handoff`` writes the views into ``build/handoff``. Every figure of
-this section comes from the views of run 17, the release build, unless it
+this section comes from the views of run 18, the release build, unless it
 names another run.
 
 .. list-table:: Hand-off views
@@ -453,9 +454,9 @@ The transitions end at 2.5074 ns, the kit's maximum transition at slow, and
 the points between are the kit's own breakpoints. The cell from 0.174 to
 0.3294 ns and 20 to 93.6 fF is halved both ways, at 0.2517 ns and 56.8 fF,
 since the rising clock-to-output bends most within it. An
-``sg13g2_buf_4`` gives 0.01 to 0.51 ns at the inputs. Only ``scan_in[34]``,
-``scan_in[51]`` and ``scan_in[53]`` are driven above 0.3294 ns, at slow
-(0.33 to 0.51 ns), and they lie in the cell that ends at 0.6408 ns. The
+``sg13g2_buf_4`` gives 0.01 to 0.45 ns at the inputs. Only ``scan_in[35]``
+and ``scan_in[50]`` are driven above 0.3294 ns, at slow (0.37 to 0.45 ns),
+and they lie in the cell that ends at 0.6408 ns. The
 SDC's loads of 10 and 20 fF are points of the grid. The inputs carry a
 ``max_transition`` of 2.5074 ns, and the outputs a ``max_capacitance`` of 0.3
 pF, the kit's default, since the SDC sets none.
@@ -465,7 +466,7 @@ The derate moves the port figures as below, read at the grid point of
 rising edge. The figures without the derate come from models written by the
 same script from the SDC without its ``set_timing_derate`` lines.
 
-.. list-table:: Port figures with and without the derate, run 17, ns
+.. list-table:: Port figures with and without the derate, run 18, ns
    :header-rows: 1
 
    * - Arc
@@ -474,49 +475,49 @@ same script from the SDC without its ``set_timing_derate`` lines.
      - Fast, derated
      - Fast, without
    * - ``cmd_data[0]`` setup
-     - -1.136
-     - -1.352
-     - -0.502
-     - -0.597
+     - -1.668
+     - -1.853
+     - -0.723
+     - -0.804
    * - ``cmd_data[0]`` hold
-     - 1.692
-     - 1.475
-     - 0.755
-     - 0.658
+     - 2.164
+     - 1.977
+     - 0.949
+     - 0.866
    * - ``cfg_wdata[0]`` setup
-     - 0.018
-     - -0.078
-     - 0.049
-     - 0.008
+     - -0.024
+     - -0.122
+     - 0.028
+     - -0.014
    * - ``scan_en`` setup to ``clk_core``
-     - 5.507
-     - 4.999
-     - 1.966
-     - 1.763
+     - 5.324
+     - 4.822
+     - 1.872
+     - 1.674
    * - ``dly_data[0]`` clock to output, late
-     - 3.694
-     - 3.518
-     - 1.613
-     - 1.536
+     - 3.586
+     - 3.415
+     - 1.564
+     - 1.489
    * - ``dly_data[0]`` clock to output, early
-     - 3.298
-     - 3.471
-     - 1.429
-     - 1.504
+     - 3.199
+     - 3.368
+     - 1.384
+     - 1.457
    * - ``cfg_rdata[0]`` clock to output, late
-     - 2.186
-     - 2.082
-     - 0.926
-     - 0.881
+     - 2.175
+     - 2.071
+     - 0.935
+     - 0.891
    * - ``cfg_rdata[0]`` clock to output, early
-     - 1.948
-     - 2.050
-     - 0.820
-     - 0.863
+     - 1.938
+     - 2.040
+     - 0.829
+     - 0.872
 
 Each model carries the block's leakage at its corner (``cell_leakage_power``),
 taken from the power analysis of the routed top with the SRAMs and tiles by
-their own views: 88.3 uW at slow, 19.0 uW at typical and 41.1 uW at fast.
+their own views: 91.7 uW at slow, 19.7 uW at typical and 42.7 uW at fast.
 
 10.2 Antenna figures of the abstract
 ------------------------------------
@@ -537,9 +538,14 @@ repair sees the gates behind each tile pin. In release 1.0 a diode stood
 beside every tile pin instead, 1,908 of the top's 2,004. Release 1.1 has
 149 diodes in the top, placed by the repair where a net needed one, and 3
 in each tile. Run 16 of release 1.2 had 412 in the top, placed the same way,
-and 2 in each tile, and run 17 has 408 and 2. The flow's antenna checks
-find no violation at either level of run 17, and sign-off's antenna checks
-pass at both levels.
+and 2 in each tile, and run 17 had 408 and 2. Release 1.3 repairs the nets
+that cross the edge of a tile or an SRAM at their cause (run record 17), and
+run 18 has 335 diodes in the top and 7 in each tile, besides the open diode
+of every spare group (section 11). The flow's antenna checks find no
+violation at either level of run 18, and sign-off's antenna checks pass at
+both levels. The kit's antenna deck made stricter (``make antenna-check``)
+finds one gate over the ratio of 200 in run 18's GDS, at 200.2
+(``place18320``, on ``u_feed.bank_data[441]``), and none over 220.
 
 10.3 Checks of the views
 ------------------------
@@ -567,10 +573,10 @@ derivative taken as the larger second difference at the cell's two ends.
 Over the cells that a chip uses (transitions below 0.3294 ns and loads below
 93.6 fF) the largest such bound was 7.5 ps in the views of run 10
 (``dly_data[44]``, rising clock-to-output at slow), 7.3 ps in those of run
-12 (``dly_data[144]``) and 4.2 ps in those of run 16, and is 4.2 ps in those
-of run 17 (``scan_in[49]``, hold at typical). The values are rounded to
-0.005 ps. The check also fails where any table bends more than the
-tolerance within those cells.
+12 (``dly_data[144]``), 4.2 ps in those of runs 16 and 17, and is 4.6 ps in
+those of run 18 (``scan_in[38]``, setup at slow in mode shift). The values
+are rounded to 0.005 ps. The check also fails where any table bends more
+than the tolerance within those cells.
 
 ``scripts/lef_check.py`` compares each abstract with its GDS and netlists.
 Every port of the logical netlist, and every port with the supplies of the
@@ -585,10 +591,10 @@ the GDS may hold nothing on TopVia2 or TopMetal2 at any level of its
 hierarchy. The tile's abstract is checked with the generic rules, up to
 Metal5.
 
-Every check passed on the views of run 17, with the results below. The
+Every check passed on the views of run 18, with the results below. The
 largest bound is the check's own estimate over the cells that a chip uses.
 
-.. list-table:: Checks of the views, run 17
+.. list-table:: Checks of the views, run 18
    :header-rows: 1
 
    * - Check
@@ -598,28 +604,28 @@ largest bound is the check's own estimate over the cells that a chip uses.
      - Result
    * - Models, func at slow
      - 7,040 figures
-     - 4.5 ps (``scan_in[53]``, hold)
-     - 3.6 ps (``dly_data[89]``, rising clock to output)
+     - 4.6 ps (``scan_in[35]``, hold)
+     - 3.8 ps (``dly_data[88]``, rising clock to output)
      - Pass
    * - Models, func at typical
      - 7,040 figures
-     - 2.7 ps (``scan_in[33]``, hold)
-     - 4.2 ps (``scan_in[49]``, hold)
+     - 2.9 ps (``scan_in[32]``, hold)
+     - 4.0 ps (``scan_in[49]``, hold)
      - Pass
    * - Models, func at fast
      - 7,040 figures
-     - 2.4 ps (``scan_in[33]``, hold)
-     - 3.7 ps (``scan_in[34]``, hold)
+     - 2.6 ps (``scan_in[48]``, hold)
+     - 3.1 ps (``scan_in[38]``, hold)
      - Pass
    * - Models, shift at slow
      - 7,264 figures
-     - 5.3 ps (``scan_in[53]``, setup)
-     - 3.6 ps (``scan_in[52]``, setup)
+     - 5.4 ps (``scan_in[35]``, setup)
+     - 4.6 ps (``scan_in[38]``, setup)
      - Pass
    * - Models, shift at fast
      - 7,264 figures
-     - 2.5 ps (``scan_in[33]``, setup)
-     - 3.9 ps (``scan_in[34]``, setup)
+     - 2.9 ps (``scan_in[48]``, setup)
+     - 3.2 ps (``scan_in[38]``, setup)
      - Pass
    * - Abstract of the top
      - 399 pins, antenna figures of 397
@@ -631,11 +637,21 @@ largest bound is the check's own estimate over the cells that a chip uses.
      - 0 um2
      -
      - Pass
+   * - Spare list of the top
+     - 50 groups, written again from the database
+     - None
+     -
+     - Pass
+   * - Spare list of the tile
+     - 21 groups, written again from the database
+     - None
+     -
+     - Pass
 
-The largest differences lie on the falling setup and hold of
-``scan_in[53]`` at slow, where an ``sg13g2_buf_4`` gives a falling
-transition of 0.42 ns, inside the cell from 0.3294 to 0.6408 ns. Every
-clock-to-output delay and output transition is within 1.3 ps of the block's
+The largest differences lie on the rising setup and hold of
+``scan_in[35]`` at slow, where an ``sg13g2_buf_4`` gives a rising
+transition of 0.45 ns, inside the cell from 0.3294 to 0.6408 ns. Every
+clock-to-output delay and output transition is within 2.1 ps of the block's
 own figure.
 
 Each check fails on its cases in ``tests/cases``: a moved table point
@@ -649,7 +665,7 @@ wrong layer, an unknown antenna statement and a pin on TopMetal2
 -----------------------------
 
 The following items remain for the chip to cover. The figures are measured
-on the views of run 17.
+on the views of run 18.
 
 .. list-table:: Limits of the views
    :header-rows: 1
@@ -658,7 +674,7 @@ on the views of run 17.
      - Effect
      - At the chip
    * - Coarser interpolation above 0.3294 ns, between the grid points 0.3294, 0.6408, 1.263 and 2.5074 ns
-     - Bound of up to 28 ps on a constraint (``cmd_data[4]`` setup, slow; 15 ps on ``cmd_data[6]`` at fast) and 18 ps on a clock-to-output (``dly_data[89]``, slow), against 4.2 ps below 0.3294 ns and 93.6 fF and 7.9 ps on loads above 93.6 fF. Only ``scan_in[34]``, ``scan_in[51]`` and ``scan_in[53]`` are compared there, at slow, and the check finds them within 5.3 ps
+     - Bound of up to 28 ps on a constraint (``cmd_data[2]`` setup, slow; 15 ps on ``cmd_valid`` at fast) and 19 ps on a clock-to-output (``dly_data[88]``, slow), against 4.6 ps below 0.3294 ns and 93.6 fF and 8.6 ps on loads above 93.6 fF. Only ``scan_in[35]`` and ``scan_in[50]`` are compared there, at slow, and the check finds them within 5.4 ps
      - Keep the port transitions below 0.33 ns, or keep that margin
    * - A flat 5% derate, as the block is signed off
      - No depth or distance dependence, and no statistical variation
@@ -671,12 +687,176 @@ on the views of run 17.
      - Treat the resets as asynchronous, within that bound
    * - Leakage only
      - No internal or switching power in the models
-     - Take the block's power from section 6, 196 mW at typical over the workload's stream (run 17)
+     - Take the block's power from section 6, 199 mW at typical over the workload's stream (run 18)
    * - No cumulative antenna ratio in the abstract
-     - Pins carry partial areas, not ``ANTENNAMAXAREACAR``. The largest port net inside the block holds 231 um2 of metal (``scan_in[53]``, behind 0.73 um2 of gate)
+     - Pins carry partial areas, not ``ANTENNAMAXAREACAR``. The largest port net inside the block holds 252 um2 of metal (``scan_in[35]``, behind 0.73 um2 of gate)
      - Add the partial areas to the chip's wire
 
-11 Estimates
+11 Spare cells and metal-only changes
+=====================================
+
+From release 1.3 the base layers of both levels are final. Each level holds
+groups of spare cells (specification, section 11), so that a later logic
+change is made in the metal layers alone and the chip keeps its base masks.
+Such a change keeps the block's outline, pins and base layers, and the block
+is delivered again with its GDS, netlists, parasitics and timing models. A
+change inside the tile changes all four tiles, since they are one master.
+
+11.1 Layers
+-----------
+
+The base layers are the wells, the implants, Activ, GatPoly, Cont and
+Metal1, which hold the cell layouts and the rails. A metal-only change may
+touch Via1 and the layers above it up to the level's top signal layer, and
+never a shape of the power grid. It therefore costs at most the six masks
+from Via1 to Metal4 in the tile and the eight from Via1 to Metal5 at the
+top. The tile's layers are used as follows.
+
+.. list-table:: Layers of the tile in a metal-only change
+   :header-rows: 1
+
+   * - Layers
+     - Content
+     - Metal-only change
+   * - Wells, implants, Activ, GatPoly, Cont
+     - Cell layouts
+     - Base, never changed
+   * - Metal1
+     - Cell layouts and pins, supply rails
+     - Base, never changed
+   * - Via1 to Via3, Metal2 to Metal4
+     - Signal wires, signal pins on Metal2, grid straps on Metal4 and their via stacks
+     - Signal wires and vias may change, pins and grid never
+   * - Via4, Metal5
+     - Grid straps, which are the tile's supply pins
+     - Never changed
+   * - TopVia1 and above
+     - Nothing
+     -
+
+The top's layers are used as follows. The top routes nothing over a tile.
+
+.. list-table:: Layers of the top in a metal-only change
+   :header-rows: 1
+
+   * - Layers
+     - Content
+     - Metal-only change
+   * - Wells, implants, Activ, GatPoly, Cont
+     - Cell layouts
+     - Base, never changed
+   * - Metal1
+     - Cell layouts and pins, supply rails
+     - Base, never changed
+   * - Via1 to Via4, Metal2 to Metal5
+     - Signal wires, signal pins on Metal3 and Metal4, grid straps on Metal4 and Metal5 and their via stacks
+     - Signal wires and vias may change, pins and grid never
+   * - TopVia1, TopMetal1
+     - Grid straps, which are the supply pins
+     - Never changed
+   * - TopVia2, TopMetal2
+     - Nothing, left to the chip
+     - Never used
+
+11.2 Spare lists
+----------------
+
+``make handoff`` writes the spare groups of each level into
+``build/handoff/fdg_spares.txt`` (top) and ``fdg_tile_spares.txt`` (tile),
+from the level's final database, with ``scripts/spare_list.tcl``.
+``make handoff-check`` writes both again from the databases and fails if
+either differs or holds no group. The tile's list is that of the tile
+master, in the tile's own coordinates, and holds for all four tiles. Its
+groups lie in a tile instance where that instance's placement in the top
+puts them.
+
+A list begins with the database it was written from, the design and the
+number of groups. Each group then has a line with its name, its location
+(the centre of its cells' bounding box, in um) and its number of cells,
+followed by two tables. The first gives each cell with its master, its
+placed origin as in DEF and its orientation. The second gives each tie with
+the number of pins it drives, its free pins and the names of the pins
+driven. Free is the
+number of pins the tie can take before it drives seven, one below the kit's
+fanout limit. A spare input that a change takes off its tie adds a free pin
+to that tie. The first line of the tile's first group in run 18 reads
+
+.. code-block:: text
+
+   group spare_g00 at 45.84 120.96 um, 13 cells
+
+and the tie table of every group of release 1.3 reads, with its own group
+number,
+
+.. code-block:: text
+
+     tie                       pins  free  pins driven
+     spare_g00_tiehi_0            6     1  spare_g00_flop_0/RESET_B spare_g00_nand2_0/A spare_g00_nand2_0/B spare_g00_oai21_0/A1 spare_g00_oai21_0/A2 spare_g00_oai21_0/B1
+     spare_g00_tielo_0            7     0  spare_g00_aoi21_0/A1 spare_g00_aoi21_0/A2 spare_g00_aoi21_0/B1 spare_g00_flop_0/D spare_g00_inv_0/A spare_g00_nor2_0/A spare_g00_nor2_0/B
+     spare_g00_tielo_1            6     1  spare_g00_buf_0/A spare_g00_mux2_0/A0 spare_g00_mux2_0/A1 spare_g00_mux2_0/S spare_g00_xor2_0/A spare_g00_xor2_0/B
+
+11.3 Metal-only change
+----------------------
+
+A metal-only change is a script on the routed database of the level that it
+touches. Any change of the RTL or the testbench is a patch in ``eco/`` that
+make applies to a copy, and the release's RTL and flow stay as they are, so
+make can rebuild the release database from them. The steps are these.
+
+#. Choose the spares from the spare list. Each new gate is a spare of a
+   group within the level's spacing of the logic it joins (specification,
+   section 11.2), and each constant is a free pin of that
+   group's ties. A new register is the group's spare flop, which runs on
+   the ungated clock of its port and stays in its scan chain, so a register
+   with an enable takes the group's ``mux2_0`` as its hold multiplexer.
+#. Read the level's final database (``build/<level>/7_final.odb``) and its
+   parasitics of each corner (``7_final_<corner>.spef``, with
+   ``read_spef -corner``). The fill cells stay where they are, so
+   ``remove_fillers`` is not run.
+#. Start the incremental global route (``global_route -start_incremental``).
+#. Clear ``dont_touch`` on each spare whose pins change
+   (``$inst setDoNotTouch 0``), since odb refuses to connect or disconnect a
+   pin of a ``dont_touch`` cell (ODB-0369, ODB-0370).
+#. Make the change with ``dbITerm disconnect`` and ``dbITerm connect``
+   only. Spare inputs move from their tie nets to functional nets, and
+   functional pins move to spare outputs or to a tie's net for a constant.
+   No cell is created, removed, resized or moved. No repair of timing,
+   slew, capacitance or hold is run, since each adds or resizes cells, so a
+   path that misses timing takes a nearer spare instead.
+#. Destroy the wires of every net whose pins changed, the tie nets included
+   (``odb::dbWire_destroy``), then end the incremental global route
+   (``global_route -end_incremental``) and run ``detailed_route``.
+#. Check the antennas with ``check_antennas``. A violation is repaired only
+   by a layer change of the touched net near its gate, or by connecting the
+   group's open antenna diode (``diode_0``) to the net in metal. The
+   ``repair_antennas`` command adds diodes, and the route stage fills after
+   every route, so ``flow/route.tcl`` is not run as it is.
+#. Write the database, the DEF and both netlists before extraction, which
+   drops the router's patches from the database in memory, then extract the
+   parasitics of each corner and stream the GDS as ``flow/finish.tcl`` does.
+#. Time every mode (func and shift) at every corner on the new parasitics.
+#. Sign off the changed level with a configuration of its own, with the same
+   limits, the netlist synthesised from the patched RTL as ``files.synth``,
+   and a ``[frozen]`` table whose start is the release database:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/fdg_tile/7_final.odb"
+      keep = ["base_layers", "pins", "outline"]
+
+   Sign-off's frozen check then judges the base layers: the same cells in
+   the same places, fill included.
+#. After a change in the tile, write the tile's Liberty views and abstract
+   again from the changed tile, time the released top with them, stream the
+   top's GDS again from its released DEF with the new tile layout, and sign
+   off the top with a ``[frozen]`` table of its own. The top is not built
+   again, since make's top goals rebuild it from synthesis when the tile's
+   views change.
+#. Write the spare lists again from the changed databases, so that the
+   next change sees which spares are taken.
+
+12 Estimates
 ============
 
 Some figures rest on the SRAMs' abstract views or on models at one corner
@@ -687,9 +867,9 @@ only, and are therefore estimates.
 
    * - Figure
      - Rests on
-   * - Power of 196 mW (run 17), about 44 mW of it in the SRAMs
+   * - Power of 199 mW (run 18), about 44 mW of it in the SRAMs
      - The SRAMs' Liberty power tables at typical, and power analysed at typical only
-   * - Static drop of 0.27% at the top (run 17)
+   * - Static drop of 0.27% at the top (run 18)
      - SRAM currents from their Liberty views, with the drop stopping at the SRAMs' Metal4 supply pins
    * - Timing at fast_1p32V_m40C on paths through an SRAM
      - The SRAMs' fast views, characterised at -55 C and not at -40 C

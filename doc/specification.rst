@@ -843,3 +843,239 @@ placement copies 23 registers of large fanout (section 8.3).
 ``LANES`` = 2 comes nearest the plan (71,428 against 78,000). With one lane a
 tile would hold about half the cells and the top would lose half its banks
 and crossbar, about 45,000 cells in all.
+
+11 Spare cells
+==============
+
+From release 1.3 the base layers of both levels are final. Each level holds
+groups of spare cells, so that a later logic change can be made in the metal
+layers alone (integration notes, section 11). A spare serves no function
+until such a change connects it, and its outputs are left open. Every spare
+is named ``spare_g<NN>_<kind>_<i>``, where ``<kind>`` is one of inv, nand2,
+nor2, aoi21, oai21, mux2, xor2, buf, flop, tiehi, tielo and diode.
+
+11.1 Group
+----------
+
+A group holds 13 cells in two rows and measures 24.48 x 7.56 um. The lower
+row holds the scan flop, the ties and an antenna diode, and the upper row one
+gate of each logic kind. Every kind is one that the design already uses. The
+flop is the larger of its two sizes, so that a resize by timing repair can
+only shrink it on its fixed site. The cells and the ties that hold their
+inputs are listed below.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Row
+     - Cell
+     - Master
+     - Width (um)
+     - Inputs held
+   * - Lower
+     - ``flop_0``
+     - sg13g2_sdfrbpq_2
+     - 17.28
+     - D low (``tielo_0``), RESET_B high (``tiehi_0``), others in section 11.3
+   * - Lower
+     - ``tiehi_0``
+     - sg13g2_tiehi
+     - 1.92
+     - Drives 6 pins
+   * - Lower
+     - ``tielo_0``
+     - sg13g2_tielo
+     - 1.92
+     - Drives 7 pins
+   * - Lower
+     - ``tielo_1``
+     - sg13g2_tielo
+     - 1.92
+     - Drives 6 pins
+   * - Lower
+     - ``diode_0``
+     - sg13g2_antennanp
+     - 1.44
+     - Pin open
+   * - Upper
+     - ``inv_0``
+     - sg13g2_inv_1
+     - 1.44
+     - A low (``tielo_0``)
+   * - Upper
+     - ``nand2_0``
+     - sg13g2_nand2_1
+     - 1.92
+     - A, B high (``tiehi_0``)
+   * - Upper
+     - ``nor2_0``
+     - sg13g2_nor2_1
+     - 1.92
+     - A, B low (``tielo_0``)
+   * - Upper
+     - ``aoi21_0``
+     - sg13g2_a21oi_1
+     - 2.40
+     - A1, A2, B1 low (``tielo_0``)
+   * - Upper
+     - ``oai21_0``
+     - sg13g2_o21ai_1
+     - 2.40
+     - A1, A2, B1 high (``tiehi_0``)
+   * - Upper
+     - ``mux2_0``
+     - sg13g2_mux2_1
+     - 4.80
+     - A0, A1, S low (``tielo_1``)
+   * - Upper
+     - ``xor2_0``
+     - sg13g2_xor2_1
+     - 3.84
+     - A, B low (``tielo_1``)
+   * - Upper
+     - ``buf_0``
+     - sg13g2_buf_1
+     - 1.92
+     - A low (``tielo_1``)
+
+The ties of a group drive only its own spares. Each drives at most seven
+pins, one below the kit's fanout limit of 8, so the 19 tied pins need three
+ties, and a later change finds a constant within reach in the group's own
+ties. The tie sharing of section 8.4 leaves every ``spare_*`` tie alone.
+The diode's pin is left open, for an antenna repair in metal only.
+
+11.2 Sites and spacing
+----------------------
+
+The groups are placed by ``flow/spares.tcl`` in the placement stage, after
+global placement and the register copies and before the scan stitch. The
+logic cells are the cells that a logic change would touch: synthesised
+gates, flops, clock gates and register copies. Ties and the buffers of
+repair and of the clock tree are not logic cells. ``flow/spare_sites.py``
+sorts the logic cells into bins of 10 um and takes candidate sites two rows
+high on legal rows, clear of macros and blockages, every 9.6 um along every
+third row. It then covers the bins from west to east. Each bin that no group
+reaches yet gets the site within reach that reaches the most bins still
+uncovered, and a group whose bins are all reached by others is dropped. The
+reach is the spacing less a margin of 10 um, because legalisation and repair
+move logic cells after the groups are placed. Every group is placed FIRM on
+its site, so it is legal and no later stage moves it. Every spare but the
+flop is ``dont_touch``. The flop is left free because the tree builder stops
+on a ``dont_touch`` sink, and repair cannot buffer a net with a
+``dont_touch`` load (RSZ-3006 on ``scan_en``).
+
+The spacing is the largest Manhattan distance allowed from a logic cell of a
+level to the centre of its nearest group. The spares, with their ties,
+diodes and the clock cells that drive only spare flops, may take at most 3%
+of a level's cells, spares included. In the tile the spacing is 150 um, and
+the groups lie in its core.
+
+At the top the spacing is derived from that budget. With the 24,166 own
+cells of release 1.2, the share allows s spare cells where
+s <= 0.03 (24,166 + s), so at most 747, or 57 groups of 13. On the placement
+of release 1.2 the cover took 57 groups at 185 um and 53 at 200 um, so the
+top takes 200 um and keeps the rest of the budget, about 58 cells, for the
+clock cells of the spare flops. An exact cover of the logic cells of release
+1.2's routed top, solved once as a check of the method, needs 46 groups at
+200 um and 69 at 150 um. Even exactly covered, 150 um would take 897 cells,
+so the top cannot keep the tile's spacing. The top's groups lie in the logic
+band, in the south channel beside the capture and address registers, in the
+north strip beside the collector, and at the west end beside the register
+port.
+
+11.3 Clock and scan of the spare flops
+--------------------------------------
+
+Each spare flop is clocked by the ungated net of a clock port, so that a
+later change can use it anywhere in that clock's logic. A group takes the
+port of its nearest flop, traced back through that flop's clock gate, and
+the group nearest the middle of each clock's flops takes that clock, so
+``clk_cfg`` has a spare flop beside the register port. The flop's pins are
+connected as follows.
+
+.. list-table:: Pins of a spare flop
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - CLK
+     - Ungated net of the clock port of its nearest flop
+   * - SCE
+     - ``scan_en``
+   * - D
+     - Tied low
+   * - RESET_B
+     - Tied high, inactive
+   * - SCD, Q
+     - Chained by the scan stitch into a chain of its clock, of at most 250 flops
+
+In the tile the spare flops are cut into groups of up to eight under
+sg13g2_buf_8 buffers, which hang under one buffer of their own on the root,
+so no clock cell of the design drives a spare flop. The balance delays that
+branch as one group. Those buffers and their delay cells drive only spare
+flops and count with the spares, so the tile's bar of 250 clock tree cells
+applies to the rest of the tree. At the top each spare flop of ``clk_core``
+joins the ungated registers of its region and zone (section 5.3), and any
+clock cell that ends up driving spare flops alone counts with the spares.
+
+11.4 Later stages
+-----------------
+
+No later stage moves a group, and repair may only shrink a spare flop. The
+spares count in a class of their own in ``scripts/cell_counts.tcl``, ahead
+of every other class, so that their ties, diodes, flops and clock cells
+count nowhere else. ``make targets-check`` gives them a line of their own,
+checks the share and spacing of each level, and holds the rest of the block
+to the targets of release 1.2. ``make handoff`` lists each level's groups
+and the free pins of their ties in the hand-off views (integration notes,
+section 11.2).
+
+The spacing is measured there from the logic cells as section 11.2 defines
+them, on the final database. The figures of the release build (run 18) are
+given below.
+
+.. list-table:: Spares of run 18
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+     - Limit
+   * - Groups
+     - 21
+     - 50
+     -
+   * - Spare cells, spare-only clock cells included
+     - 278
+     - 691
+     -
+   * - Clock cells that drive only spare flops
+     - 5
+     - 41
+     -
+   * - Share of the level's cells (%)
+     - 1.82
+     - 2.79
+     - 3
+   * - Farthest cell from a group's centre (um)
+     - 145.05
+     - 560.37
+     - 150 (tile), 200 (top)
+   * - Clock tree cells, spares left out
+     - 247
+     -
+     - 250 (tile)
+   * - Longest scan chain, spare flops included
+     - 162
+     - 229
+     - 250
+
+The top misses its spacing in run 18, and ``scripts/targets_check.py``
+fails on it. Of the top's 16,247 logic cells, 230 lie farther than 200 um from every
+group: 222 SRAM capture registers, which the floorplan places FIRM beside
+their macros, and 8 of the clock gates that drive them. The site cover of
+section 11.2 takes a fixed cell as a blockage and not as a logic cell, so
+it never reaches these registers. The farthest is
+``u_feed.u_bank6.read_data[63]`` at the east end of the macro row, 560 um
+from group 48. The tile, whose cells are all placed by the placer, meets its
+spacing.
