@@ -285,3 +285,36 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 router violations
      - 2,551,767 with macros (flow, route stage)
      - 17
+   * - 18a
+     - tile
+     - d85a84a
+     - GDS with the spare stage (21 groups); sign-off run with ``--only`` on 17 checks, all passed
+     - +1.219 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 236,282 (sign-off)
+     - 18
+   * - 18b
+     - top
+     - d85a84a
+     - GDS with the spare stage (49 groups), on 18a's tile and release 1.2's tile views; sign-off placement, routing and power only
+     - +0.334 (flow, extracted, after the ECO)
+     - 0 (flow)
+     - +0.020 (flow)
+     - 0
+     - not run
+     - 436,563 own cells (sign-off)
+     - 18
+   * - 18
+     - both
+     - 1351a21
+     - sign-off, from a clean checkout (release 1.3): SIGNOFF PASS at both levels; flat timing failed on the spares' open outputs (passes with 446b607) and the top's spare spacing missed
+     - tile +1.219, top +0.267 (sign-off); flat +0.186
+     - 0
+     - tile +0.031, top +0.048 (sign-off); flat +0.032
+     - 0
+     - 0 (sign-off drc)
+     - tile 236,282, top 435,369 own cells (sign-off)
+     - 18

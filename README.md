@@ -11,44 +11,49 @@ under one top.
 
 ![Routed top level, standard cells coloured by unit](runs/fdg.png)
 
-The picture is the routed top of run 17, the release build of release 1.2,
-its cells coloured by unit, drawn by `scripts/layout_map.py`. Its clock
-tree is in `runs/fdg_clock.png` and the routed tile in `runs/fdg_tile.png`
-(both run 17).
+The picture is the routed top of run 18, the release build of release 1.3,
+its cells coloured by unit and its spare groups framed in magenta, drawn by
+`scripts/layout_map.py`. Its clock tree is in `runs/fdg_clock.png` and the
+routed tile, with its own spare groups, in `runs/fdg_tile.png` (both run
+18).
 
 ## Targets and results
 
-Release 1.2 is the current release. It takes out cells and power at their
-cause without changing the RTL (frozen at 91eae2a), the outline, the macro
-placement or the pin sides. Its figures come from run 17, one
-`make signoff SIGNOFF_JOBS=8` from a clean checkout of commit cad9d26 with
+Release 1.3 is the current release. It makes the base layers of both
+levels final: spare-cell groups at both levels for a later metal-only
+change, antennas repaired at their cause across the tile's and the SRAMs'
+edges, and tile views measured at each output load. The RTL (frozen at
+91eae2a), the testbenches, the outline, the macro placement and the pin
+sides are those of release 1.2. Its figures come from run 18, one
+`make signoff SIGNOFF_JOBS=8` from a clean checkout of commit 1351a21 with
 an empty `build/`, which gave SIGNOFF PASS at both levels and ended with
-`signoff: every step passed` (run record 16). Release 1.1's figures come
-from run 12, one `make signoff` from a clean checkout of commit 81e7d99.
-The run records in `runs/` give the commands and reports behind each
-figure.
+`signoff: failed: flat_timing targets` (run record 18). Release 1.2's figures come from run 17, one
+`make signoff` from a clean checkout of commit cad9d26. The run records in
+`runs/` give the commands and reports behind each figure.
 
-| Target | Specification | Release 1.1, run 12 | Release 1.2, run 17 | Source |
-|---|---|---|---|---|
-| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup +0.745 ns, hold +0.058 ns. Top: setup +0.184 ns, hold +0.048 ns (fast; +0.087 ns at typical) | Tile: setup +1.330 ns, hold +0.051 ns. Top: setup +0.210 ns, hold +0.038 ns (fast; +0.065 ns at typical) | Sign-off |
-| Flat timing | Both levels together | Setup +0.054 ns at slow, hold +0.029 ns at fast | Setup +0.062 ns at slow, hold +0.022 ns at fast | `scripts/flat_timing.tcl` |
+| Target | Specification | Release 1.2, run 17 | Release 1.3, run 18 | Source |
+| --- | --- | --- | --- | --- |
+| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup +1.330 ns, hold +0.051 ns. Top: setup +0.210 ns, hold +0.038 ns (fast; +0.065 ns at typical) | Tile: setup +1.219 ns, hold +0.031 ns. Top: setup +0.267 ns, hold +0.048 ns (fast; +0.087 ns at typical) | Sign-off |
+| Flat timing | Both levels together | Setup +0.062 ns at slow, hold +0.022 ns at fast | Setup +0.186 ns at slow, hold +0.032 ns at fast (script of 446b607 on run 18's netlists; the script of 1351a21 failed on the spares' open outputs) | `scripts/flat_timing.tcl` |
 | Throughput | 8 delays per cycle | 8.00 | 8.00 | Testbench, `bench_delays_per_cycle` |
 | Tile latency | Constant, equal in every tile, at most 13 cycles | 11 in every tile | 11 in every tile | `scripts/latency.py` |
 | Element read to delay out | Constant, at most 20 cycles | 14 | 14 | `scripts/latency.py` |
-| Stage balance | Every tile stage within 0.714 ns of the worst | 0.675 ns on the routed tile | 0.683 ns on the routed tile | `scripts/stage_balance.tcl` |
-| Fanout | No datapath or broadcast register over 20 loads after placement | 17 in the routed tile and in the routed top | 17 in the routed tile, 20 in the routed top | `scripts/fanout_check.tcl` |
-| Tile utilisation | 58% | 58.0% at the floorplan, 66.2% routed | 58.0% at the floorplan, 61.4% routed | Floorplan check and sign-off |
+| Stage balance | Every tile stage within 0.714 ns of the worst | 0.683 ns on the routed tile | 0.660 ns on the routed tile | `scripts/stage_balance.tcl` |
+| Fanout | No datapath or broadcast register over 20 loads after placement | 17 in the routed tile, 20 in the routed top | 17 in the routed tile, 18 in the routed top | `scripts/fanout_check.tcl` |
+| Tile utilisation | 58% | 58.0% at the floorplan, 61.4% routed | 58.0% at the floorplan, 63.4% routed | Floorplan check and sign-off |
 | Channels between tiles | At most 25 um | 20.16 um | 20.16 um | Floorplan check |
 | Outline | About 4:1, fixed at RTL freeze | 4,252.32 x 1,065.96 um, 4.53 mm2, 3.99:1 | The same | Sign-off goal `die_area_um2` |
-| Static IR drop | 3% per rail | Top 0.33%, tile 0.26%, 0.59% together | Top 0.27% (3.21 mV), tile 0.32%, 0.59% together | Sign-off |
-| Clocks | Port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at typical | Tile 0.079 ns, 65 ps. Top 0.463 ns, 79 ps | Tile 0.209 ns, 113 ps. Top 0.203 ns, 99.8 ps | Sign-off |
+| Static IR drop | 3% per rail | Top 0.27% (3.21 mV), tile 0.32%, 0.59% together | Top 0.27% (3.28 mV), tile 0.32%, 0.60% together | Sign-off |
+| Clocks | Port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at typical | Tile 0.209 ns, 113 ps. Top 0.203 ns, 99.8 ps | Tile 0.197 ns, 132 ps. Top 0.187 ns, 118.6 ps | Sign-off |
 | Port budgets | `dly_*` 2.86 ns, `cmd_*` 3.2 ns, `cfg_*` 10 ns | In the SDC and met | In the SDC and met | Sign-off |
-| Scan | Chains of at most 250 flops, every chain shifts | 56 chains, longest 226, all shift | 56 chains, longest 226, all shift through the routed netlists | `scripts/scan_shift.py` |
+| Scan | Chains of at most 250 flops, every chain shifts | 56 chains, longest 226, all shift through the routed netlists | 56 chains, longest 229 (top) and 162 (tile), spare flops included, all shift through the routed netlists | `scripts/scan_shift.py` |
 | Reset | No control output unknown after reset | Routed tile and top pass | Routed tile and top pass | `scripts/reset_x.py` |
 | DRC, LVS, antennas | Clean | Clean at both levels | Clean at both levels | Sign-off |
-| Power | | Top 236.3 mW, each tile 35.1 mW of it | Top 195.9 mW, each tile 28.6 mW of it | Sign-off |
+| Power |  | Top 195.9 mW, each tile 28.6 mW of it | Top 198.7 mW, each tile 29.2 mW of it | Sign-off |
 | Verification | 90% of lines and branches | Top 98.1% and 96.6%, mutants 30 of 30, control 19 of 20; tile 100%, 30 of 30, 9 of 9 | The same | Sign-off |
-| Hand-off views | GDS, LEF, netlist, constraints, timing models at the slow and fast corners | All, each model within 8 ps of the routed top | All, each model within 5.3 ps of the routed top, both abstracts pass | `make handoff-check` |
+| Hand-off views | GDS, LEF, netlist, constraints, timing models at the slow and fast corners | All, each model within 5.3 ps of the routed top, both abstracts pass | All, each model within 5.4 ps of the routed top, both abstracts and both spare lists pass; tile views within 6.0 ps of the routed tile | `make handoff-check` |
+| Antennas, stricter deck | No gate over 220 (the sign-off command's notes) | 21 cell inputs over 200, 6 over 220, worst 551.3 | 1 cell input over 200 (200.2, `place18320` on `u_feed.bank_data[441]`), none over 220 | `make antenna-check` |
+| Spare cells | Every logic cell within 150 um (tile) and 200 um (top) of a group, at most 3% of a level's cells | None | Tile 21 groups, 278 cells (1.82%), farthest logic cell 145.05 um. Top 50 groups, 691 cells (2.79%), farthest 560.37 um, missed (signoff/pending) | `make targets-check` |
 
 ## Releases
 
@@ -68,10 +73,10 @@ and changes what the block hands to the chip.
 | Top port skew, clock-pin slew | 0.414 ns, 82 ps | 0.463 ns, 79 ps |
 | Top cells | 35,777 | 33,962 |
 
-Release 1.2 (run records 13 to 16) is this README, with its figures from
-run 17 and the flow and scripts of cad9d26. It meets every target of its
-recovery. The targets are held by the
-sign-off configurations' power goals and by `make targets-check`.
+Release 1.2 (README of commit 1f8cdde, run records 13 to 16, figures of
+run 17, flow and scripts of cad9d26) takes out cells and power at their
+cause. It meets every target of its recovery, and release 1.3 holds them on
+the cells outside the spares.
 
 | Target of release 1.2 | Bar | Release 1.1, run 12 | Release 1.2, run 17 | Source |
 |---|---|---|---|---|
@@ -98,20 +103,68 @@ sign-off configurations' power goals and by `make targets-check`.
 | Top cells (no fill) | 33,962 | 24,166 |
 | Antenna diodes in the top | 149 | 408 |
 
+Release 1.3 (run records 17 and 18) is this README, with its figures from
+run 18 and the flow and scripts of 1351a21. Its targets are held by
+`make targets-check` and `make antenna-check`, both in `make signoff`.
+
+| Target of release 1.3 | Bar | Release 1.2, run 17 | Release 1.3, run 18 | Source |
+|---|---|---|---|---|
+| Cells in the block outside the spares (no fill) | at most 86,000 | 84,262 | 83,982 | `make targets-check` |
+| Ties in the block outside the spares | at most 1,500 | 1,492 | 1,492 | The same |
+| Clock tree cells in the tile outside the spares | at most 250 | 246 | 247 | The same |
+| Extracted spread of `clk_core` at slow | at most 0.40 ns | 0.348 ns | 0.318 ns | The same |
+| Mean insertion delay of `clk_core` at slow | at most 3.3 ns | 2.933 ns | 2.852 ns | The same |
+| Spare share of each level | at most 3% | none | Tile 1.82%, top 2.79% | The same |
+| Spare spacing, farthest logic cell | Tile 150 um, top 200 um | none | Tile 145.05 um, top 560.37 um (missed) | The same |
+| Sign-off power of the tile | at most 31.5 mW | 28.61 mW | 29.17 mW | Sign-off |
+| Sign-off power of the top | at most 215 mW | 195.87 mW | 198.69 mW | Sign-off |
+| Stricter antenna deck, cell inputs over 220 | none | 6 (21 over 200) | none (1 over 200) | `make antenna-check` |
+
+| Item | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Spare cells | None | Groups of 13 cells (inverter, NAND2, NOR2, AOI21, OAI21, 2:1 mux, XOR2, buffer, scan flop, open-pin diode, a tie-high and two tie-lows) on fixed sites after global placement, flops chained and clocked, within 150 um of every logic cell in the tile and 200 um at the top (specification, section 11) |
+| Antennas across a macro's edge | The tile abstract's gate and diffusion areas only | A checker's copy of the tile abstract with the tile's own wire and the layer where each output's driver joins, SRAM inputs cut by their stated wire share, a diode beside each tile output whose driver joins above the pin (run record 17) |
+| Own antenna check | None (measured by hand on run 17) | `make antenna-check`, the stricter deck on both GDS, in `make signoff` |
+| Tile views | `write_timing_model` output tables | Output tables measured at 11 loads with the parasitics read again, checked by `make tile-views-check` within 8 ps |
+| Route stage | Incremental route after repair | Every net routed afresh where the incremental route leaves setup below the floor |
+| Hand-off views | | Spare list of each level (integration notes, section 11.2) |
+| Top setup and hold (sign-off) | +0.210 ns, +0.038 ns | +0.267 ns, +0.048 ns |
+| Top flat timing, setup at slow and hold at fast | +0.062 ns, +0.022 ns | +0.186 ns, +0.032 ns |
+| Top cells (no fill), spares included | 24,166 | 24,733 (691 spares) |
+| Antenna diodes in the top (repair, edge) | 408 | 335 |
+
 ## Status
 
-Release 1.2 signs off both levels in the frozen outline. Run 17, one
-`make signoff SIGNOFF_JOBS=8` from a clean checkout of commit cad9d26 with
-an empty `build/` and the locked files beside the checkout, took 2 h 31 min
-on 4 threads with 8 jobs for each sign-off run, with a second build
-sharing the machine for about an hour of it. It gave SIGNOFF PASS for
-`signoff/fdg_tile.toml` (29 checks) and for `signoff/fdg.toml` (31 checks,
-the lock and the recorded figures included), and every own check passed:
-latency, stage balance placed and routed, fanout, floorplan and scan
-rules, scan shift, four-state reset, flat timing, the hand-off views and
-`make targets-check`. It ended with `signoff: every step passed`.
-`runs/signoff.csv` was then recorded from run 17. `signoff/pending` is
-empty. Release 1.1 signed off the same way in run 12, from commit 81e7d99.
+Release 1.3 passes sign-off at both levels in the frozen outline, with one
+target of its own missed. Run 18, one `make signoff SIGNOFF_JOBS=8` from a
+clean checkout of commit 1351a21 with an empty `build/` and the locked
+files beside the checkout, took 3 h 04 min on 4 threads with 8 jobs for
+each sign-off run. It gave SIGNOFF PASS for `signoff/fdg_tile.toml` (29
+checks) and for `signoff/fdg.toml` (31 checks, the lock and the recorded
+figures included). Of the own checks, latency, stage balance placed and
+routed, fanout, floorplan and scan rules, scan shift, four-state reset,
+the hand-off views, the tile views and `make antenna-check` passed, and
+two failed, so the run ended with `signoff: failed: flat_timing targets`:
+
+- Flat timing had no negative slack, but counted 1,072 drivers without
+  parasitics, the open outputs of the spare gates. The script now counts
+  only drivers that have a load (446b607), and run again on run 18's
+  netlists and parasitics it passes: setup +0.186 ns at slow, hold
+  +0.032 ns at fast.
+- `make targets-check` met every target but the top's spare spacing
+  (below, and `signoff/pending`).
+
+The recorded figures that run 18 was held to came from the test builds of
+the spare stage (runs 18a and 18b), since the spares moved cell area and
+wire past the record's 2%, and `runs/signoff.csv` was recorded again from
+run 18. Release 1.2 signed off in run 17, from commit cad9d26, and release
+1.1 in run 12, from commit 81e7d99.
+
+The sign-off command does not see the antennas of a net that crosses a
+hardened block's edge, since it reads the blocks as abstracts. The
+project's own `make antenna-check` stands in for it there: the kit's deck
+made stricter as the command's notes give it, on the top's GDS with its
+tiles and on the tile's GDS.
 
 Closed:
 
@@ -143,17 +196,40 @@ Closed:
   recovery is met in run 17.
 - Coverage and mutants at both levels, both levels through placement,
   gated and checked early, in CI.
+- Release 1.3's base layers: spare groups at both levels, placed after
+  global placement on fixed sites, their flops clocked and chained, their
+  ties of their own, counted and listed in the hand-off views
+  (specification, section 11; integration notes, section 11), the tile's
+  within its spacing and the top's not (below), and every gate within the
+  stricter deck's 220 at both levels (run records 17 and 18).
+- The tile's views are measured at each output load with the parasitics
+  read again, and `make tile-views-check` holds them to the routed tile
+  within 8 ps (run record 18).
 
 Open:
 
-- The kit's antenna deck made stricter (the sign-off command's notes give
-  it), run on run 17's GDS as a measurement, finds 20 gate shapes over the
-  ratio of 200, the n and p gates of 10 cell inputs. Two inputs lie over
-  the 220 that those notes let stand: `place18667` (`sg13g2_buf_2`) in the
-  top at 504.5, on the net that tile 1's `scan_out[4]` drives from just
-  above it, and one gate inside tile 3 near its south edge at 230.8. The
-  other eight (212 to 219) lie inside the tiles. On run 16's GDS the worst
-  was the same gate at 551. Sign-off's antenna check and the flow's pass.
+- The top's spare spacing misses its 200 um in run 18 (560.37 um, 230
+  logic cells beyond it, the SRAM capture registers that the floorplan
+  fixes and their clock gates), because the site search took fixed cells
+  as obstacles only (`signoff/pending`). Covering them too, the search's
+  greedy cover needs 58 groups, over the 3% budget with their clock
+  cells, where an exact cover needs about 46: the search must improve
+  before the change is built.
+- One cell input lies over 200 in the stricter deck (200.2, `place18320`
+  on `u_feed.bank_data[441]`, from an SRAM output), within the 220 that
+  the sign-off command's notes let stand. The deck counts the Metal1
+  inside a cell, which OpenROAD's checker does not.
+- The steps of a metal-only change (integration notes, section 11.3) are
+  written and not yet run, so sign-off's frozen check of the base layers
+  has not judged one.
+- The tile's views hold one clock-to-output, the late one, which the top
+  reads for hold as well. On run 17's tile the early arrival was earlier
+  by up to 57.6 ps at slow (`scan_out[2]`). Flat timing, which reads the
+  tile's netlist, judges hold across the tile's edge. The tile's outputs
+  carry no `max_capacitance` in the views.
+- The hand-off abstract `fdg.lef` states the layout's antenna figures, and
+  a chip flow on OpenROAD would misread them as this flow misread the
+  tile's (run record 17).
 - The band's placement is left as it was, with the feeders in the middle
   of the band while banks 1 and 6 and the geometry SRAMs lie at its ends,
   and the broadcast nets keep a chain of repair buffers per sink (run
@@ -167,12 +243,8 @@ Open:
 - The timing models carry a flat 5% derate, are read one mode at a time,
   model the resets by the SDC's bound and hold leakage only (integration
   notes, section 10.4).
-- The tiles' own views come from OpenSTA's `write_timing_model`, which
-  sweeps the port loads in one session. Whether it meets the same stale
-  parasitics as the top's models did was not examined (run record 16).
-- OpenROAD's antenna repair takes a tile pin's gate and diffusion area but
-  not its partial metal area, so the tile's own wire behind a pin does not
-  count toward the top's ratios.
+- Sign-off reads the top's setup better than flat timing on the same
+  netlist (+0.267 against +0.186 ns in run 18). Margins are judged against flat timing.
 
 The SDC sets no clock-path transition limit, so no clock-path slew check of
 the project's own is needed. Nothing is drawn on TopMetal2, so the kit's
@@ -192,11 +264,12 @@ command that judges every level. Build products go to `build/`.
 | `make top-place` | Top level through placement on the tile's views |
 | `make top` | Tile and top level to GDS (about 80 minutes on 4 threads) |
 | `make top-eco` | Repair of the routed top on its extracted parasitics, changed nets rerouted |
-| `make handoff` | GDS, LEF with antenna figures, early and late timing models per corner and mode, logical and physical netlists, SPEF and SDC of the top in `build/handoff/` |
-| `make handoff-check` | The timing models against the routed top, and both abstracts against their GDS and netlists |
+| `make handoff` | GDS, LEF with antenna figures, early and late timing models per corner and mode, logical and physical netlists, SPEF and SDC of the top, and the spare lists of both levels, in `build/handoff/` |
+| `make handoff-check` | The timing models against the routed top, both abstracts against their GDS and netlists, and the spare lists against the databases |
 | `make antenna-check` | The kit's antenna deck made stricter, on the top's GDS with its tiles and on the tile's GDS. It lists every gate over a ratio of 200 with its cell, pin and net in `build/checks/antenna/` and fails on any over 220 |
 | `make signoff` | Every level from a clean checkout, then `signoff run` on the tile and the top and the project's own checks |
-| `make targets-check` | Cell, tie and clock tree counts and the top's extracted clock spread and insertion against `scripts/targets.toml` |
+| `make targets-check` | Cell, tie and clock tree counts outside the spares, the spares' share, groups and spacing at both levels, and the top's extracted clock spread and insertion, against `scripts/targets.toml` |
+| `make tile-views-check` | The tile's Liberty views against the routed tile at 11 output loads per corner |
 | `scripts/ci.sh` | The test command, run by CI at every landing |
 
 The test command is `scripts/ci.sh`. It runs the sign-off command's lock,
