@@ -139,7 +139,7 @@ Release 1.3 passes sign-off at both levels in the frozen outline, with one
 target of its own missed. Run 18, one `make signoff SIGNOFF_JOBS=8` from a
 clean checkout of commit 1351a21 with an empty `build/` and the locked
 files beside the checkout, took 3 h 04 min on 4 threads with 8 jobs for
-each sign-off run. It gave SIGNOFF PASS for `signoff/fdg_tile.toml` (29
+each sign-off run, with other work sharing the machine. It gave SIGNOFF PASS for `signoff/fdg_tile.toml` (29
 checks) and for `signoff/fdg.toml` (31 checks, the lock and the recorded
 figures included). Of the own checks, latency, stage balance placed and
 routed, fanout, floorplan and scan rules, scan shift, four-state reset,
