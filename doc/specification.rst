@@ -954,9 +954,13 @@ gates, flops, clock gates and register copies. Ties and the buffers of
 repair and of the clock tree are not logic cells. ``flow/spare_sites.py``
 sorts the logic cells into bins of 10 um and takes candidate sites two rows
 high on legal rows, clear of macros and blockages, every 9.6 um along every
-third row. It then covers the bins from west to east. Each bin that no group
-reaches yet gets the site within reach that reaches the most bins still
-uncovered, and a group whose bins are all reached by others is dropped. The
+third row. It then covers the bins in one sweep across the core. Each bin
+that no group reaches yet gets the site within reach that reaches the most
+bins still uncovered, a group whose bins are all reached by others is
+dropped, and two groups whose own bins one site reaches are replaced by
+that site. The sweep runs in each of the four directions and the one with
+the fewest groups is kept. Cells that the floorplan fixes (the SRAMs'
+capture registers) are logic cells to reach as well as sites to avoid. The
 reach is the spacing less a margin of 10 um, because legalisation and repair
 move logic cells after the groups are placed. Every group is placed FIRM on
 its site, so it is legal and no later stage moves it. Every spare but the
@@ -1079,3 +1083,11 @@ it never reaches these registers. The farthest is
 ``u_feed.u_bank6.read_data[63]`` at the east end of the macro row, 560 um
 from group 48. The tile, whose cells are all placed by the placer, meets its
 spacing.
+
+The site search that this section describes, with fixed cells as logic
+cells and four sweeps, came after run 18 and has not been built to GDS. On
+run 18's floorplan it placed 51 groups at the top (the west-to-east sweep
+alone took 58, and run 18's search 50 without the fixed cells), whose
+farthest logic cell lies 197.8 um from a group on the placed top, and 18
+groups in the tile on run 18's plan. The later stages move logic cells by a
+few um, so the top's final spacing is not yet known.

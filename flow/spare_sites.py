@@ -68,9 +68,20 @@ def candidates(plan):
 # ----------------------------------------------------------------------------
 # Logic cells are binned, and a site covers a bin when its group's centre
 # lies within the radius of every corner of the bin's cells. Bins are taken
-# from west to east: each uncovered one gets the site that reaches it and
-# covers the most uncovered bins. Sites that no longer cover a bin of their
-# own are then dropped.
+# in one sweep: each uncovered one gets the site that reaches it and covers
+# the most uncovered bins. Sites that no longer cover a bin of their own
+# are then dropped, and two groups whose own bins one site reaches are
+# replaced by that site. Each of the four sweeps is tried and the one with
+# the fewest groups is kept, since the greedy cover of the top of release
+# 1.3 took 51 to 58 groups by the sweep's direction.
+SWEEPS = (
+    ("west to east", lambda box: (box[0], box[1])),
+    ("east to west", lambda box: (-box[2], box[1])),
+    ("south to north", lambda box: (box[1], box[0])),
+    ("north to south", lambda box: (-box[3], box[0])),
+)
+
+
 def cover(plan, sites):
     radius = plan["radius"][0]
     width, height = plan["footprint"]
@@ -102,9 +113,20 @@ def cover(plan, sites):
                     covered_by[index].append(site)
         covers.append(found)
 
+    best = None
+    for name, key in SWEEPS:
+        chosen = sweep(boxes, covers, covered_by, sorted(range(len(boxes)), key=lambda k: key(boxes[k])))
+        chosen = merge(chosen, centres, covers, covered_by, len(boxes), radius)
+        print(f"spare_sites: {len(chosen)} groups sweeping {name}")
+        if best is None or len(chosen) < len(best):
+            best = chosen
+    return sorted(best, key=lambda site: (sites[site][0], sites[site][1])), len(boxes)
+
+
+def sweep(boxes, covers, covered_by, order):
     uncovered = [True] * len(boxes)
     chosen = []
-    for index in sorted(range(len(boxes)), key=lambda k: (boxes[k][0], boxes[k][1])):
+    for index in order:
         if not uncovered[index]:
             continue
         if not covered_by[index]:
@@ -124,7 +146,37 @@ def cover(plan, sites):
             chosen.remove(site)
             for k in covers[site]:
                 count[k] -= 1
-    return sorted(chosen, key=lambda site: (sites[site][0], sites[site][1])), len(boxes)
+    return chosen
+
+
+def merge(chosen, centres, covers, covered_by, bin_count, radius):
+    reaching = [set(sites) for sites in covered_by]
+    merged = True
+    while merged:
+        merged = False
+        count = [0] * bin_count
+        for site in chosen:
+            for k in covers[site]:
+                count[k] += 1
+        own = {site: {k for k in covers[site] if count[k] == 1} for site in chosen}
+        for a in sorted(chosen):
+            for b in sorted(chosen):
+                ax, ay = centres[a]
+                bx, by = centres[b]
+                if b <= a or abs(ax - bx) + abs(ay - by) > 2 * radius:
+                    continue
+                common = None
+                for k in own[a] | own[b]:
+                    common = set(reaching[k]) if common is None else common & reaching[k]
+                    if not common:
+                        break
+                if common:
+                    chosen = [site for site in chosen if site not in (a, b)] + [min(common)]
+                    merged = True
+                    break
+            if merged:
+                break
+    return chosen
 
 
 def main():

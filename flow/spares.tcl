@@ -79,9 +79,11 @@ set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box    [$inst getBBox]
+  # Cells fixed at the floorplan (the SRAMs' capture registers) are logic
+  # to cover as well as sites to avoid
   if {[$master isBlock] || [$inst isFixed]} {
     puts $plan "block [in_um [$box xMin]] [in_um [$box yMin]] [in_um [$box xMax]] [in_um [$box yMax]]"
-    continue
+    if {[$master isBlock]} continue
   }
   set cell [$master getName]
   set name [$inst getName]

@@ -325,7 +325,11 @@ What failed or went unchecked
 - The tests of the new checks on bad inputs (spare groups, antenna deck,
   tile views) ran on copies of run 17's and 18a's databases outside the
   repository, since databases are not committed.
-- The top's spare spacing is missed (above), and the change that covers
-  the fixed capture registers ran through placement only.
+- The top's spare spacing is missed (above). After run 18 the site search
+  counts fixed cells as logic cells and keeps the best of four sweep
+  directions with pairs of groups merged. On run 18's floorplan, through
+  placement only, it placed 51 groups (the sweeps gave 55, 51, 54 and 58),
+  663 cells, and the farthest logic cell of the placed top lay 197.8 um
+  from a group. It has not been built to GDS.
 - The tile's clock-pin slew rose to 132.2 ps at typical (limit 150), from
   113.2 ps, with the spare branch on its root. It was not examined further.

@@ -211,10 +211,11 @@ Open:
 - The top's spare spacing misses its 200 um in run 18 (560.37 um, 230
   logic cells beyond it, the SRAM capture registers that the floorplan
   fixes and their clock gates), because the site search took fixed cells
-  as obstacles only (`signoff/pending`). Covering them too, the search's
-  greedy cover needs 58 groups, over the 3% budget with their clock
-  cells, where an exact cover needs about 46: the search must improve
-  before the change is built.
+  as obstacles only (`signoff/pending`). The search now counts them and
+  keeps the best of four sweeps with pairs of groups merged: on run 18's
+  floorplan, placement only, 51 groups (about 2.8% of the top) reach every
+  logic cell within 197.8 um. It has not been built to GDS, so HEAD's flow
+  differs from run 18's in `flow/spares.tcl` and `flow/spare_sites.py`.
 - One cell input lies over 200 in the stricter deck (200.2, `place18320`
   on `u_feed.bank_data[441]`, from an SRAM output), within the 220 that
   the sign-off command's notes let stand. The deck counts the Metal1
