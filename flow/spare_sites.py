@@ -82,7 +82,18 @@ SWEEPS = (
 )
 
 
+# Two groups on overlapping sites would stop legalisation
+def overlapping(plan, sites):
+    width, height = plan["footprint"]
+
+    def test(site, other):
+        (x0, y0), (x1, y1) = sites[site], sites[other]
+        return abs(x0 - x1) < width and abs(y0 - y1) < height
+    return test
+
+
 def cover(plan, sites):
+    apart = overlapping(plan, sites)
     radius = plan["radius"][0]
     width, height = plan["footprint"]
     bins = {}
@@ -115,15 +126,15 @@ def cover(plan, sites):
 
     best = None
     for name, key in SWEEPS:
-        chosen = sweep(boxes, covers, covered_by, sorted(range(len(boxes)), key=lambda k: key(boxes[k])))
-        chosen = merge(chosen, centres, covers, covered_by, len(boxes), radius)
+        chosen = sweep(boxes, covers, covered_by, sorted(range(len(boxes)), key=lambda k: key(boxes[k])), apart)
+        chosen = merge(chosen, centres, covers, covered_by, len(boxes), radius, apart)
         print(f"spare_sites: {len(chosen)} groups sweeping {name}")
         if best is None or len(chosen) < len(best):
             best = chosen
     return sorted(best, key=lambda site: (sites[site][0], sites[site][1])), len(boxes)
 
 
-def sweep(boxes, covers, covered_by, order):
+def sweep(boxes, covers, covered_by, order, apart):
     uncovered = [True] * len(boxes)
     chosen = []
     for index in order:
@@ -132,7 +143,10 @@ def sweep(boxes, covers, covered_by, order):
         if not covered_by[index]:
             x0, y0, x1, y1 = boxes[index]
             sys.exit(f"spare_sites: no site reaches the cells at ({x0:.1f}, {y0:.1f})")
-        best = max(covered_by[index], key=lambda site: (sum(uncovered[k] for k in covers[site]), -site))
+        clear = [site for site in covered_by[index] if not any(apart(site, other) for other in chosen)]
+        if not clear:
+            sys.exit(f"spare_sites: every site that reaches bin {index} overlaps a group")
+        best = max(clear, key=lambda site: (sum(uncovered[k] for k in covers[site]), -site))
         chosen.append(best)
         for k in covers[best]:
             uncovered[k] = False
@@ -149,7 +163,7 @@ def sweep(boxes, covers, covered_by, order):
     return chosen
 
 
-def merge(chosen, centres, covers, covered_by, bin_count, radius):
+def merge(chosen, centres, covers, covered_by, bin_count, radius, apart):
     reaching = [set(sites) for sites in covered_by]
     merged = True
     while merged:
@@ -170,8 +184,10 @@ def merge(chosen, centres, covers, covered_by, bin_count, radius):
                     common = set(reaching[k]) if common is None else common & reaching[k]
                     if not common:
                         break
+                rest = [site for site in chosen if site not in (a, b)]
+                common = sorted(site for site in (common or ()) if not any(apart(site, other) for other in rest))
                 if common:
-                    chosen = [site for site in chosen if site not in (a, b)] + [min(common)]
+                    chosen = rest + [common[0]]
                     merged = True
                     break
             if merged:
