@@ -173,7 +173,7 @@ if {[file exists flow/$level/clock_balance.tcl]} {
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 
 # One report for each tee, because STA's key parser keeps the flags of the

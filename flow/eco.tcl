@@ -13,7 +13,7 @@ source flow/rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_flow_sdc
 
 proc read_extracted {spef} {
   foreach {scene corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {

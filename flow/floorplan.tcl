@@ -12,7 +12,7 @@ set_thread_count $::env(THREADS)
 read_views
 read_verilog $build/1_synth.v
 link_design $design_top
-read_sdc $flow_sdc
+read_flow_sdc
 source flow/rc.tcl
 set_dont_use $dont_use
 

@@ -118,7 +118,7 @@ proc read_corners {} {
   foreach lib $::macro_libs_fast { read_liberty -corner fast $lib }
 }
 
-# A level that frees its scan enables in the flow (scan_enables_free) lists
+# A level that frees its scan enables in the flow (flow_scan_enables_free) lists
 # them in scan_enables. They are held off while setup is repaired, as in
 # the functional mode that sign-off times, because the shift mode runs at
 # 25 MHz and a free enable is otherwise timed into the other clock's
@@ -237,6 +237,18 @@ proc route_in_detail {stage} {
 
 # From the clock tree on, the port budgets in the SDC follow the mean clock
 # arrival, so the wires are estimated before the SDC is read.
+# The flow SDC as the implementation reads it. A level that sets
+# flow_scan_enables_free has the mode file leave its scan enables free for
+# this read alone, since ::scan_enables_free is cleared again after it.
+# Sign-off modes, views and checks read their mode files with read_sdc,
+# which holds the enables as the mode states.
+proc read_flow_sdc {} {
+  set ::scan_enables_free [expr {[info exists ::flow_scan_enables_free] && $::flow_scan_enables_free}]
+  set failed [catch {read_sdc $::flow_sdc} message options]
+  unset ::scan_enables_free
+  if {$failed} { return -options $options $message }
+}
+
 proc read_stage {odb} {
   read_db $odb
   read_corners
@@ -246,5 +258,5 @@ proc read_stage {odb} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     estimate_parasitics -placement
   }
-  read_sdc $::flow_sdc
+  read_flow_sdc
 }

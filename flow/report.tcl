@@ -11,10 +11,6 @@ set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set mode_sdc constraints/${level}_$mode.sdc
 set out      $reports/${stage}[expr {$mode eq "func" ? "" : "_$mode"}]
 
-# A level that frees its scan enables for repair has them held again here,
-# so that the mode is timed as sign-off times it.
-set scan_enables_free 0
-
 read_db $build/$stage.odb
 read_corners
 source flow/rc.tcl

@@ -26,7 +26,6 @@ read_spef -corner fast $build/7_final_fast_1p32V_m40C.spef
 # those references as plain commands, so that it reads without the
 # project's helper procedures.
 set ::clock_tree_built  1
-set scan_enables_free   0
 read_sdc constraints/${level}_$mode.sdc
 write_sdc -digits 4 $views/${design_top}_$mode.sdc
 

@@ -81,6 +81,7 @@ module fdg_seq
   // Command register
   // ==========================================================================
   logic       accept;
+  logic       ready_q;
   logic       reserved;
   logic       command_load;
   logic       command_clock;
@@ -129,12 +130,17 @@ module fdg_seq
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       command_full <= 1'b0;
-      cmd_ready    <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
       command_full <= command_full_next;
-      cmd_ready    <= run_next && !command_full_next;
+      ready_q      <= run_next && !command_full_next;
     end
   end
+
+  // rst_n is the second stage of the core reset synchroniser. Low, it clears
+  // the block at the next edge, so ready is withheld in that cycle and no
+  // command is transferred at the edge at which the reset acts.
+  assign cmd_ready = ready_q && rst_n;
 
   // ==========================================================================
   // Frame counter

@@ -55,7 +55,7 @@ set ::clock_tree_built 1
 set copy "[file rootname $report_spef]_[dict get $spef_corner $report_corner].spef"
 if {![file exists $copy]} { set copy [corner_spef $report_spef [dict get $spef_corner $report_corner]] }
 read_spef $copy
-read_sdc $flow_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
 hold_scan_enables

@@ -29,7 +29,7 @@ read_corners
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 hold_scan_enables
 

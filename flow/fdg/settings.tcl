@@ -13,9 +13,10 @@ set hard_blocks       {fdg_tile}
 # Inputs that the SDC bounds by set_max_delay instead of an input delay
 set asynchronous_inputs {rst_core_n rst_cfg_n}
 
-# The flow times the shift paths together with the functional ones, so the
-# mode file leaves both scan enables free when this is set.
-set scan_enables_free 1
+# The flow times the shift paths together with the functional ones, so its
+# reads of the flow SDC (read_flow_sdc) leave both scan enables free. Every
+# other read of a mode file holds them as the mode does.
+set flow_scan_enables_free 1
 set scan_enables      {scan_en test_mode}
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 # round measured at the slow corner on placement estimates, with the
 # constraints of the built tree.
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 
 proc clock_sinks_below {pin} {
