@@ -93,7 +93,7 @@ that arrival.
 The transmit controller abuts the south edge. The 34 ``cmd_*`` pins of the
 valid and ready handshake are grouped in the middle of the edge, from x
 2,063 to 2,190 at a pitch of 3.84 um, and ``cmd_ready`` comes from a
-register (interface, section 2.2). The budgets are 3.2 ns for input and
+register gated by the synchronised core reset (interface, section 2.2). The budgets are 3.2 ns for input and
 output, counted from the same mean arrival.
 
 3.3 West edge

@@ -51,13 +51,16 @@ samples them at the next rising edge of ``clk_core``.
 
 There is no backpressure. While ``dly_valid`` is low, ``dly_slot``,
 ``dly_group`` and ``dly_data`` keep the values of the previous cycle. Their
-values are undefined until the first valid group after a core reset.
+values are undefined from power-up until the first valid group, and a core
+reset keeps them.
 
 2.2 South edge
 --------------
 
 Line commands use a valid and ready handshake. A command is transferred at a
-rising edge at which ``cmd_valid`` and ``cmd_ready`` are both high.
+rising edge at which ``cmd_valid`` and ``cmd_ready`` are both high. The source
+holds ``cmd_valid`` high and ``cmd_data`` steady from the cycle in which it
+raises ``cmd_valid`` until the transfer.
 
 .. list-table:: South edge ports
    :header-rows: 1
@@ -79,8 +82,10 @@ rising edge at which ``cmd_valid`` and ``cmd_ready`` are both high.
      - 32
      - Line command (section 3)
 
-``cmd_ready`` comes from a register. It is low while the core is in reset and
-while the run bit of the control register is clear.
+``cmd_ready`` comes from a register, gated by the second stage of the core
+reset synchroniser, which is also a register. It is low in the cycle before the
+core reset acts, while the core is in reset (section 5.3) and while the run bit
+of the control register is clear.
 
 2.3 West edge
 -------------
@@ -89,7 +94,9 @@ The register port is a four-phase request and acknowledge handshake on
 ``clk_cfg``. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 (for a write) ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It
 then lowers ``cfg_req`` and waits for ``cfg_ack`` to fall before the next
-request.
+request. At the rated clocks and outside resets, ``cfg_ack`` rises within 8
+``clk_cfg`` cycles of the edge that first samples ``cfg_req`` high, and falls
+within 5 cycles of the edge that first samples it low.
 
 .. list-table:: West edge ports
    :header-rows: 1
@@ -196,13 +203,13 @@ run it.
 Each slot is idle, loaded, starting or active. The command register holds one
 command. It moves into its slot at the edge m after the edge a at which it was
 accepted (m = a + 1), unless the slot is starting or active, in which case it
-waits and moves at the first edge after the slot becomes idle. Both geometry
-words of the line (word 128t + line of each geometry table) are read at edge
-m + 1, and the slot registers are loaded from them at edge m + 3. The slot
-counts as loaded from edge m, and the ``loaded`` bit of ``STATUS`` is set
-then. A command for a loaded slot replaces the line that was loaded there.
-While a command waits, ``cmd_ready`` stays low, so a command for a busy slot
-holds back the commands behind it.
+waits until the slot is idle (section 3.3). Both geometry words of the line
+(word 128t + line of each geometry table) are read at edge m + 1, and the slot
+registers are loaded from them at edge m + 3. The slot counts as loaded from
+edge m, and the ``loaded`` bit of ``STATUS`` is set then. A command for a
+loaded slot replaces the line that was loaded there. While a command waits,
+``cmd_ready`` stays low, so a command for a busy slot holds back the commands
+behind it.
 
 A command with ``start`` set marks, at its move, every loaded slot, its own
 included, as starting. A start command that waits for its slot marks the slots
@@ -210,8 +217,9 @@ when it moves. The starting slots become active together at the next frame start
 (section 3.3) and run their lines in that frame and the frames after it. A
 command with ``start`` clear only loads its slot.
 
-A command with any reserved bit set is accepted and dropped. It loads nothing,
-starts nothing and sets the command error bit of the status register.
+A command with any reserved bit set is dropped at its transfer and never takes
+the command register, so ``cmd_ready`` stays high. It loads nothing, starts
+nothing and sets the command error bit of the status register.
 
 3.3 Frames and turns
 --------------------
@@ -231,14 +239,16 @@ offset.
 When a start command moves at edge m while no slot is active or starting, the
 frame counter restarts, and group g of focal point k of slot s is on ``dly_*``
 in the cycle after edge m + 37 + 8s + 32k + g. For a command whose slot was free,
-m = a + 1 and the first group leaves after edge a + 38. When other lines are
-running, the frame keeps its phase. The new lines then start in the first frame
-whose slot 0 output cycle lies at or after the cycle after edge m + 37, which
-is at most 31 cycles later, and every line started by the same command starts
-in that frame.
+m = a + 1 and the first group leaves after edge a + 38. A slot whose last turn
+ends at edge m still counts as active at m. When other lines are running, the
+frame keeps its phase. The new lines then start in the first frame whose slot
+0 output cycle lies at or after the cycle after edge m + 37, which is at most
+31 cycles later, and every line started by the same command starts in that
+frame.
 
-A line of n focal points is active for n frames. Its slot becomes idle after
-its last turn, and a command waiting for that slot moves in the cycle after.
+A line of n focal points is active for n frames. Its slot is idle from the
+edge that ends its last turn, and a command waiting for it moves at the next
+edge.
 A line whose focal count is zero is loaded and started like any other and
 issues nothing; its slot becomes idle at the end of its first turn.
 
@@ -422,10 +432,10 @@ The status register shows the slot states and two sticky error bits.
      - 0
 
 A status read marks each error bit that it returns as 1 as reported. Writing 1
-to an error bit clears it only if it is marked, and removes the mark. An error
-that is set after the last status read therefore survives a clear, including a
-clear that the register port serves a second time after a reset of one domain
-(section 5.3).
+to an error bit clears it only if it is marked, and removes the mark. Every
+error event removes the mark of its bit. An error that is set after the last
+status read therefore survives a clear, including a clear that the register
+port serves a second time after a reset of one domain (section 5.3).
 
 5 Requests that meet
 ====================
@@ -471,14 +481,18 @@ edge after the pin rises.
      - 10 ``clk_cfg`` cycles (200 ns)
      - Longer than the longest core access (8 ``clk_core`` cycles) plus the request synchroniser, so that the core has finished any access before the port can start the next
 
-Both clocks must run during a reset.
+Both clocks must run during a reset. ``clk_cfg`` may stop while ``cfg_req``
+and ``cfg_ack`` are both low. A request that the host holds through the reset
+is served after it as a new access.
 
 A core reset alone clears the slots, the command register, the frame counter,
 the valid bits of every pipeline stage, ``run``, the error bits and their marks,
-and the core side of the register port. ``dly_valid`` and ``cmd_ready`` are low
-from the third edge after ``rst_core_n`` falls. The tables and the staging
-register keep their contents, and ``dly_data`` keeps its value. A table write
-is done completely or not at all. A register-port request that is in flight is
+and the core side of the register port. ``cmd_ready`` is low from the second
+edge after ``rst_core_n`` falls, so that no command is transferred at the
+third, at which the reset acts, and ``dly_valid`` is low from the third edge.
+The tables and the staging register keep their contents, and the delay
+stream's outputs other than ``dly_valid`` keep their values (section 2.1). A
+table write is done completely or not at all. A register-port request that is in flight is
 not acknowledged while the core is in reset, and is served after the core
 leaves reset, possibly for a second time.
 

@@ -302,16 +302,17 @@ have passed the broadcast.
 3.2 Starting lines
 ------------------
 
-Commands load slots and a start flag starts every loaded slot in one frame,
-so that the lines of one transmit all start together at a known time. The
+Commands load slots and a start flag starts every loaded slot in one frame, so
+that the lines of one transmit all start together at a known time. The
 decision is taken at fc = 13, the feed cycle of slot 0, where every starting
-slot becomes active. When a start command moves at edge m while no line runs,
-the frame counter is set to 10 at edge m, so fc = 13 falls in the cycle after
-edge m + 3, the first cycle in which the slot registers hold the new line. The
-first group of slot 0 then leaves the block after edge m + 37. The lead time
-from the move to the first output is made of the geometry read (3 edges), the
-transmit distance (19 cycles from the feed to the turn) and the element path
-(15 cycles from the turn cycle to the output cycle).
+slot is armed. It becomes active at the next frame start. When a start command
+moves at edge m while no line runs, the frame counter is set to 10 at edge m,
+so fc = 13 falls in the cycle after edge m + 3, the first cycle in which the
+slot registers hold the new line. The first group of slot 0 then leaves the
+block after edge m + 37. The lead time from the move to the first output is
+made of the geometry read (3 edges), the transmit distance (19 cycles from the
+feed to the turn) and the element path (15 cycles from the turn cycle to the
+output cycle).
 
 3.3 Bank addressing
 -------------------
