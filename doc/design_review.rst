@@ -110,9 +110,9 @@ antennas so that the base layers can be made final. It was read against the
 flow of release 1.2 in one further reading, which looked for faults at
 limits, on errors and at mode changes. Every fault below was shown with a
 failing case, and the plan was changed to remove it. The last column names
-the check or run that covers the fix. Run 18 is the release build of
-release 1.3, and the check of R16 needs a metal-only change, so it is not
-run in this release.
+the check or run that covers the fix. Run 19 is the release build of
+release 1.3 as repaired, and the check of R16 needs a metal-only change, so
+it is not run in this release.
 
 .. list-table:: Review findings, release 1.3
    :header-rows: 1
@@ -127,22 +127,22 @@ run in this release.
      - The scan stitch runs straight after global placement and chains every cell with a scan input. A spare flop with its clock left open stops the stitch, one with its scan enable tied is chained but never shifts, and one added after the stitch lies in no chain
      - serious
      - Spares are placed between global placement and the stitch. Each spare flop takes the ungated clock of the registers around it, ``scan_en`` on its scan enable, D tied low and its reset held inactive, and is chained with the flops of its clock (specification, section 11.3)
-     - Scan shift through every chain of the routed netlists at both levels, with the spare flops counted in the chain lengths (run 18)
+     - Scan shift through every chain of the routed netlists at both levels, with the spare flops counted in the chain lengths (run 19)
    * - R13
      - The planned tile tree holds 246 cells against the bar of 250, with nearly every leaf at the fanout limit of 8 and the root at seven of eight. Spare flops spread over the tile need group buffers, a root level and balance cells of their own, and the bar fails
      - serious
      - Clock cells that drive only spare flops count with the spares, within their 3%, and the bar of 250 applies to the rest of the tree
-     - ``make targets-check``, with the spares on a line of their own (run 18)
+     - ``make targets-check``, with the spares on a line of their own (run 19)
    * - R14
      - ``flow/tie_share.tcl`` cuts every tied pin of a kind into groups of eight, so spare pins would share ties with the logic, the ties could not be counted apart, and a later change could find no tie below its fanout limit
      - serious
      - Each group has its own tie-high and two tie-lows, each driving at most seven of its own spares' pins, and the tie sharing leaves every ``spare_*`` tie alone (specification, section 11.1)
-     - ``make targets-check`` (ties outside the spares at most 1,500, run 18); spare lists in the hand-off views (run 18)
+     - ``make targets-check`` (ties outside the spares at most 1,500, run 19); spare lists in the hand-off views (run 19)
    * - R15
      - The south channel's capture and address registers lie about 212 um from the logic band, and covering the band, the channel, the north strip and the ends of the tile row at 150 um takes about 75 groups, over 3% of the top's cells
      - serious
      - The south channel is a group location, and the top's spacing is derived from the 3% budget at 200 um. The tile keeps 150 um (specification, section 11.2)
-     - ``make targets-check``, spacing and share of each level: run 18 meets both in the tile and the share at the top, and misses the top's spacing on the SRAM capture registers, which the site search took as obstacles only (``signoff/pending``)
+     - ``make targets-check``, spacing and share of each level, both met at both levels in run 19
    * - R16
      - The flow's detailed routing runs ``repair_antennas`` and places fill after every route, so a later change that reroutes a spare's inputs with it adds diodes and fill, which the frozen check of the base layers fails
      - serious

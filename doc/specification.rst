@@ -1036,10 +1036,10 @@ and the free pins of their ties in the hand-off views (integration notes,
 section 11.2).
 
 The spacing is measured there from the logic cells as section 11.2 defines
-them, on the final database. The figures of the release build (run 18) are
+them, on the final database. The figures of the release build (run 19) are
 given below.
 
-.. list-table:: Spares of run 18
+.. list-table:: Spares of run 19
    :header-rows: 1
 
    * - Figure
@@ -1047,48 +1047,34 @@ given below.
      - Top
      - Limit
    * - Groups
-     - 21
-     - 50
+     - 18
+     - 52
      -
    * - Spare cells, spare-only clock cells included
-     - 278
-     - 691
+     - 239
+     - 716
      -
    * - Clock cells that drive only spare flops
      - 5
-     - 41
+     - 40
      -
    * - Share of the level's cells (%)
-     - 1.82
-     - 2.79
+     - 1.57
+     - 2.91
      - 3
    * - Farthest cell from a group's centre (um)
-     - 145.05
-     - 560.37
+     - 140.91
+     - 199.47
      - 150 (tile), 200 (top)
    * - Clock tree cells, spares left out
      - 247
      -
      - 250 (tile)
    * - Longest scan chain, spare flops included
-     - 162
-     - 229
+     - 161
+     - 230
      - 250
 
-The top misses its spacing in run 18, and ``scripts/targets_check.py``
-fails on it. Of the top's 16,247 logic cells, 230 lie farther than 200 um from every
-group: 222 SRAM capture registers, which the floorplan places FIRM beside
-their macros, and 8 of the clock gates that drive them. The site cover of
-section 11.2 takes a fixed cell as a blockage and not as a logic cell, so
-it never reaches these registers. The farthest is
-``u_feed.u_bank6.read_data[63]`` at the east end of the macro row, 560 um
-from group 48. The tile, whose cells are all placed by the placer, meets its
-spacing.
-
-The site search that this section describes, with fixed cells as logic
-cells and four sweeps, came after run 18 and has not been built to GDS. On
-run 18's floorplan it placed 51 groups at the top (the west-to-east sweep
-alone took 58, and run 18's search 50 without the fixed cells), whose
-farthest logic cell lies 197.8 um from a group on the placed top, and 18
-groups in the tile on run 18's plan. The later stages move logic cells by a
-few um, so the top's final spacing is not yet known.
+The reach of 190 um at the top leaves 10 um for the later stages, and the
+farthest logic cell of the final top (``u_collect.g_tile[3].data[18]`` in
+the north strip, 199.47 um from group 44) used nearly all of it.

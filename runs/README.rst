@@ -318,3 +318,14 @@ from the flow's own reports are marked "flow", those of the sign-off command
      - 0 (sign-off drc)
      - tile 236,282, top 435,369 own cells (sign-off)
      - 18
+   * - 19
+     - both
+     - 63836d2
+     - sign-off, from a clean checkout (release 1.3.1): SIGNOFF PASS at both levels and every own check
+     - tile +1.276, top +0.234 (sign-off); flat +0.116
+     - 0
+     - tile +0.042, top +0.040 (sign-off); flat +0.014
+     - 0
+     - 0 (sign-off drc)
+     - tile 235,395, top 434,509 own cells (sign-off)
+     - 19

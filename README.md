@@ -11,49 +11,53 @@ under one top.
 
 ![Routed top level, standard cells coloured by unit](runs/fdg.png)
 
-The picture is the routed top of run 18, the release build of release 1.3,
-its cells coloured by unit and its spare groups framed in magenta, drawn by
-`scripts/layout_map.py`. Its clock tree is in `runs/fdg_clock.png` and the
-routed tile, with its own spare groups, in `runs/fdg_tile.png` (both run
-18).
+The picture is the routed top of run 19, the release build of release
+1.3.1, its cells coloured by unit and its spare groups framed in magenta,
+drawn by `scripts/layout_map.py`. Its clock tree is in `runs/fdg_clock.png`
+and the routed tile, with its own spare groups, in `runs/fdg_tile.png`
+(both run 19).
 
 ## Targets and results
 
-Release 1.3 is the current release. It makes the base layers of both
-levels final: spare-cell groups at both levels for a later metal-only
-change, antennas repaired at their cause across the tile's and the SRAMs'
-edges, and tile views measured at each output load. The RTL (frozen at
-91eae2a), the testbenches, the outline, the macro placement and the pin
-sides are those of release 1.2. Its figures come from run 18, one
-`make signoff SIGNOFF_JOBS=8` from a clean checkout of commit 1351a21 with
-an empty `build/`, which gave SIGNOFF PASS at both levels and ended with
-`signoff: failed: flat_timing targets` (run record 18). Release 1.2's figures come from run 17, one
-`make signoff` from a clean checkout of commit cad9d26. The run records in
-`runs/` give the commands and reports behind each figure.
+Release 1.3.1 is the current release. It repairs two faults of release
+1.3: a line command offered in the cycle before a core reset acts was
+transferred and lost, and the functional timing models were written and
+checked with `scan_en` and `test_mode` free. `cmd_ready` is now gated by
+the synchronised core reset (interface, sections 2.2 and 5.3), and only the
+implementation's own reads of the flow SDC free the scan enables, so the
+func models hold both at 0 as the func mode does (run record 19). It was
+laid out again as a new run, which also builds the spare site search that
+counts fixed cells as logic cells. The testbenches, the outline, the macro
+placement and the pin sides are those of release 1.3. Its figures come from
+run 19, one `make signoff SIGNOFF_JOBS=8` from a clean checkout of commit
+63836d2 with an empty `build/`, which gave SIGNOFF PASS at both levels and
+ended with `signoff: every step passed`. Release 1.3's figures come from
+run 18, from commit 1351a21. The run records in `runs/` give the commands
+and reports behind each figure.
 
-| Target | Specification | Release 1.2, run 17 | Release 1.3, run 18 | Source |
+| Target | Specification | Release 1.3, run 18 | Release 1.3.1, run 19 | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup +1.330 ns, hold +0.051 ns. Top: setup +0.210 ns, hold +0.038 ns (fast; +0.065 ns at typical) | Tile: setup +1.219 ns, hold +0.031 ns. Top: setup +0.267 ns, hold +0.048 ns (fast; +0.087 ns at typical) | Sign-off |
-| Flat timing | Both levels together | Setup +0.062 ns at slow, hold +0.022 ns at fast | Setup +0.186 ns at slow, hold +0.032 ns at fast (script of 446b607 on run 18's netlists; the script of 1351a21 failed on the spares' open outputs) | `scripts/flat_timing.tcl` |
+| Core clock | 140 MHz (7.14 ns) at slow_1p08V_125C, 5% OCV, 0.21 ns uncertainty | Tile: setup +1.219 ns, hold +0.031 ns. Top: setup +0.267 ns, hold +0.048 ns (fast; +0.087 ns at typical) | Tile: setup +1.276 ns, hold +0.042 ns. Top: setup +0.234 ns, hold +0.040 ns (fast; +0.084 ns at typical) | Sign-off |
+| Flat timing | Both levels together | Setup +0.186 ns at slow, hold +0.032 ns at fast (script of 446b607) | Setup +0.116 ns at slow, hold +0.014 ns at fast | `scripts/flat_timing.tcl` |
 | Throughput | 8 delays per cycle | 8.00 | 8.00 | Testbench, `bench_delays_per_cycle` |
 | Tile latency | Constant, equal in every tile, at most 13 cycles | 11 in every tile | 11 in every tile | `scripts/latency.py` |
 | Element read to delay out | Constant, at most 20 cycles | 14 | 14 | `scripts/latency.py` |
-| Stage balance | Every tile stage within 0.714 ns of the worst | 0.683 ns on the routed tile | 0.660 ns on the routed tile | `scripts/stage_balance.tcl` |
-| Fanout | No datapath or broadcast register over 20 loads after placement | 17 in the routed tile, 20 in the routed top | 17 in the routed tile, 18 in the routed top | `scripts/fanout_check.tcl` |
-| Tile utilisation | 58% | 58.0% at the floorplan, 61.4% routed | 58.0% at the floorplan, 63.4% routed | Floorplan check and sign-off |
+| Stage balance | Every tile stage within 0.714 ns of the worst | 0.660 ns on the routed tile | 0.515 ns on the routed tile | `scripts/stage_balance.tcl` |
+| Fanout | No datapath or broadcast register over 20 loads after placement | 17 in the routed tile, 18 in the routed top | 17 in the routed tile, 18 in the routed top | `scripts/fanout_check.tcl` |
+| Tile utilisation | 58% | 58.0% at the floorplan, 63.4% routed | 58.0% at the floorplan, 63.1% routed | Floorplan check and sign-off |
 | Channels between tiles | At most 25 um | 20.16 um | 20.16 um | Floorplan check |
 | Outline | About 4:1, fixed at RTL freeze | 4,252.32 x 1,065.96 um, 4.53 mm2, 3.99:1 | The same | Sign-off goal `die_area_um2` |
-| Static IR drop | 3% per rail | Top 0.27% (3.21 mV), tile 0.32%, 0.59% together | Top 0.27% (3.28 mV), tile 0.32%, 0.60% together | Sign-off |
-| Clocks | Port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at typical | Tile 0.209 ns, 113 ps. Top 0.203 ns, 99.8 ps | Tile 0.197 ns, 132 ps. Top 0.187 ns, 118.6 ps | Sign-off |
-| Port budgets | `dly_*` 2.86 ns, `cmd_*` 3.2 ns, `cfg_*` 10 ns | In the SDC and met | In the SDC and met | Sign-off |
-| Scan | Chains of at most 250 flops, every chain shifts | 56 chains, longest 226, all shift through the routed netlists | 56 chains, longest 229 (top) and 162 (tile), spare flops included, all shift through the routed netlists | `scripts/scan_shift.py` |
+| Static IR drop | 3% per rail | Top 0.27% (3.28 mV), tile 0.32%, 0.60% together | Top 0.27% (3.28 mV), tile 0.32% (3.87 mV), 0.60% together | Sign-off |
+| Clocks | Port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps at typical | Tile 0.197 ns, 132 ps. Top 0.187 ns, 118.6 ps | Tile 0.235 ns, 131.5 ps. Top 0.190 ns, 110.0 ps | Sign-off |
+| Port budgets | `dly_*` 2.86 ns, `cmd_*` 3.2 ns, `cfg_*` 10 ns | In the SDC and met | In the SDC and met, `cmd_ready` with +0.925 ns at slow | Sign-off |
+| Scan | Chains of at most 250 flops, every chain shifts | 56 chains, longest 229 (top) and 162 (tile), all shift through the routed netlists | 56 chains, longest 230 (top) and 161 (tile), spare flops included, all shift through the routed netlists | `scripts/scan_shift.py` |
 | Reset | No control output unknown after reset | Routed tile and top pass | Routed tile and top pass | `scripts/reset_x.py` |
 | DRC, LVS, antennas | Clean | Clean at both levels | Clean at both levels | Sign-off |
-| Power |  | Top 195.9 mW, each tile 28.6 mW of it | Top 198.7 mW, each tile 29.2 mW of it | Sign-off |
+| Power |  | Top 198.7 mW, each tile 29.2 mW of it | Top 199.2 mW, each tile 29.2 mW of it | Sign-off |
 | Verification | 90% of lines and branches | Top 98.1% and 96.6%, mutants 30 of 30, control 19 of 20; tile 100%, 30 of 30, 9 of 9 | The same | Sign-off |
-| Hand-off views | GDS, LEF, netlist, constraints, timing models at the slow and fast corners | All, each model within 5.3 ps of the routed top, both abstracts pass | All, each model within 5.4 ps of the routed top, both abstracts and both spare lists pass; tile views within 6.0 ps of the routed tile | `make handoff-check` |
-| Antennas, stricter deck | No gate over 220 (the sign-off command's notes) | 21 cell inputs over 200, 6 over 220, worst 551.3 | 1 cell input over 200 (200.2, `place18320` on `u_feed.bank_data[441]`), none over 220 | `make antenna-check` |
-| Spare cells | Every logic cell within 150 um (tile) and 200 um (top) of a group, at most 3% of a level's cells | None | Tile 21 groups, 278 cells (1.82%), farthest logic cell 145.05 um. Top 50 groups, 691 cells (2.79%), farthest 560.37 um, missed (signoff/pending) | `make targets-check` |
+| Hand-off views | GDS, LEF, netlist, constraints, timing models at the slow and fast corners | All, each model within 5.4 ps of the routed top, both abstracts and both spare lists pass; tile views within 6.0 ps of the routed tile | All, each model within 2.9 ps of the routed top, func models with the scan enables held at 0, both abstracts and both spare lists pass; tile views within 4.7 ps of the routed tile | `make handoff-check` |
+| Antennas, stricter deck | No gate over 220 (the sign-off command's notes) | 1 cell input over 200 (200.2), none over 220 | 2 cell inputs over 200 (201.1 at `clkpad_8920587/A`, 200.1 at `u_bcast.g_tile[0].tx[11]`), none over 220 | `make antenna-check` |
+| Spare cells | Every logic cell within 150 um (tile) and 200 um (top) of a group, at most 3% of a level's cells | Tile 21 groups, 278 cells (1.82%), farthest 145.05 um. Top 50 groups, 691 cells (2.79%), farthest 560.37 um, missed | Tile 18 groups, 239 cells (1.57%), farthest 140.91 um. Top 52 groups, 716 cells (2.91%), farthest 199.47 um | `make targets-check` |
 
 ## Releases
 
@@ -103,26 +107,27 @@ the cells outside the spares.
 | Top cells (no fill) | 33,962 | 24,166 |
 | Antenna diodes in the top | 149 | 408 |
 
-Release 1.3 (run records 17 and 18) is this README, with its figures from
-run 18 and the flow and scripts of 1351a21. Its targets are held by
-`make targets-check` and `make antenna-check`, both in `make signoff`.
+Release 1.3 (README of commit f9f45d3, run records 17 and 18, figures of
+run 18, flow and scripts of 1351a21) makes the base layers final. Its
+targets are held by `make targets-check` and `make antenna-check`, both in
+`make signoff`, and release 1.3.1 meets all of them.
 
-| Target of release 1.3 | Bar | Release 1.2, run 17 | Release 1.3, run 18 | Source |
-|---|---|---|---|---|
-| Cells in the block outside the spares (no fill) | at most 86,000 | 84,262 | 83,982 | `make targets-check` |
-| Ties in the block outside the spares | at most 1,500 | 1,492 | 1,492 | The same |
-| Clock tree cells in the tile outside the spares | at most 250 | 246 | 247 | The same |
-| Extracted spread of `clk_core` at slow | at most 0.40 ns | 0.348 ns | 0.318 ns | The same |
-| Mean insertion delay of `clk_core` at slow | at most 3.3 ns | 2.933 ns | 2.852 ns | The same |
-| Spare share of each level | at most 3% | none | Tile 1.82%, top 2.79% | The same |
-| Spare spacing, farthest logic cell | Tile 150 um, top 200 um | none | Tile 145.05 um, top 560.37 um (missed) | The same |
-| Sign-off power of the tile | at most 31.5 mW | 28.61 mW | 29.17 mW | Sign-off |
-| Sign-off power of the top | at most 215 mW | 195.87 mW | 198.69 mW | Sign-off |
-| Stricter antenna deck, cell inputs over 220 | none | 6 (21 over 200) | none (1 over 200) | `make antenna-check` |
+| Target of release 1.3 | Bar | Release 1.2, run 17 | Release 1.3, run 18 | Release 1.3.1, run 19 | Source |
+| --- | --- | --- | --- | --- | --- |
+| Cells in the block outside the spares (no fill) | at most 86,000 | 84,262 | 83,982 | 83,643 | `make targets-check` |
+| Ties in the block outside the spares | at most 1,500 | 1,492 | 1,492 | 1,492 | The same |
+| Clock tree cells in the tile outside the spares | at most 250 | 246 | 247 | 247 | The same |
+| Extracted spread of `clk_core` at slow | at most 0.40 ns | 0.348 ns | 0.318 ns | 0.389 ns | The same |
+| Mean insertion delay of `clk_core` at slow | at most 3.3 ns | 2.933 ns | 2.852 ns | 2.921 ns | The same |
+| Spare share of each level | at most 3% | none | Tile 1.82%, top 2.79% | Tile 1.57%, top 2.91% | The same |
+| Spare spacing, farthest logic cell | Tile 150 um, top 200 um | none | Tile 145.05 um, top 560.37 um (missed) | Tile 140.91 um, top 199.47 um | The same |
+| Sign-off power of the tile | at most 31.5 mW | 28.61 mW | 29.17 mW | 29.19 mW | Sign-off |
+| Sign-off power of the top | at most 215 mW | 195.87 mW | 198.69 mW | 199.17 mW | Sign-off |
+| Stricter antenna deck, cell inputs over 220 | none | 6 (21 over 200) | none (1 over 200) | none (2 over 200) | `make antenna-check` |
 
 | Item | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Spare cells | None | Groups of 13 cells (inverter, NAND2, NOR2, AOI21, OAI21, 2:1 mux, XOR2, buffer, scan flop, open-pin diode, a tie-high and two tie-lows) on fixed sites after global placement, flops chained and clocked, within 150 um of every logic cell in the tile and 200 um at the top (specification, section 11) |
+| Spare cells | None | Groups of 13 cells (inverter, NAND2, NOR2, AOI21, OAI21, 2:1 mux, XOR2, buffer, scan flop, open-pin diode, a tie-high and two tie-lows) on fixed sites after global placement, flops chained and clocked, sited for 150 um from every logic cell in the tile and 200 um at the top, missed at the top (specification, section 11) |
 | Antennas across a macro's edge | The tile abstract's gate and diffusion areas only | A checker's copy of the tile abstract with the tile's own wire and the layer where each output's driver joins, SRAM inputs cut by their stated wire share, a diode beside each tile output whose driver joins above the pin (run record 17) |
 | Own antenna check | None (measured by hand on run 17) | `make antenna-check`, the stricter deck on both GDS, in `make signoff` |
 | Tile views | `write_timing_model` output tables | Output tables measured at 11 loads with the parasitics read again, checked by `make tile-views-check` within 8 ps |
@@ -133,32 +138,36 @@ run 18 and the flow and scripts of 1351a21. Its targets are held by
 | Top cells (no fill), spares included | 24,166 | 24,733 (691 spares) |
 | Antenna diodes in the top (repair, edge) | 408 | 335 |
 
+Release 1.3.1 (run record 19) is this README, with its figures from run 19
+and the flow and scripts of 63836d2. It changes the following against
+release 1.3.
+
+| Item | Release 1.3 | Release 1.3.1 |
+|---|---|---|
+| `cmd_ready` | A register, high in the cycle before a core reset acts, so a command offered there was transferred and lost | The register gated by the core reset synchroniser's second stage, low from the second edge after `rst_core_n` falls |
+| Func timing models and their check | Timed with `scan_en` and `test_mode` free, with arcs from both (5.324 ns of `scan_en` setup at slow) | Timed with both held at 0, as the func SDC and sign-off hold them |
+| Spare site search | Fixed cells as obstacles only | Fixed cells as logic cells too, best of four sweeps, pairs of groups merged |
+| Top setup and hold (sign-off) | +0.267 ns, +0.048 ns | +0.234 ns, +0.040 ns |
+| Top flat timing, setup at slow and hold at fast | +0.186 ns, +0.032 ns | +0.116 ns, +0.014 ns |
+| Top cells (no fill), spares included | 24,733 (691 spares) | 24,581 (716 spares) |
+| Antenna diodes in the top | 335 | 296 |
+
 ## Status
 
-Release 1.3 passes sign-off at both levels in the frozen outline, with one
-target of its own missed. Run 18, one `make signoff SIGNOFF_JOBS=8` from a
-clean checkout of commit 1351a21 with an empty `build/` and the locked
-files beside the checkout, took 3 h 04 min on 4 threads with 8 jobs for
-each sign-off run, with other work sharing the machine. It gave SIGNOFF PASS for `signoff/fdg_tile.toml` (29
+Release 1.3.1 passes sign-off at both levels in the frozen outline and
+meets every target of its own. Run 19, one `make signoff SIGNOFF_JOBS=8`
+from a clean checkout of commit 63836d2 with an empty `build/` and the
+locked files beside the checkout, took 2 h 31 min on 4 threads with 8 jobs
+for each sign-off run. It gave SIGNOFF PASS for `signoff/fdg_tile.toml` (29
 checks) and for `signoff/fdg.toml` (31 checks, the lock and the recorded
-figures included). Of the own checks, latency, stage balance placed and
-routed, fanout, floorplan and scan rules, scan shift, four-state reset,
-the hand-off views, the tile views and `make antenna-check` passed, and
-two failed, so the run ended with `signoff: failed: flat_timing targets`:
-
-- Flat timing had no negative slack, but counted 1,072 drivers without
-  parasitics, the open outputs of the spare gates. The script now counts
-  only drivers that have a load (446b607), and run again on run 18's
-  netlists and parasitics it passes: setup +0.186 ns at slow, hold
-  +0.032 ns at fast.
-- `make targets-check` met every target but the top's spare spacing
-  (below, and `signoff/pending`).
-
-The recorded figures that run 18 was held to came from the test builds of
-the spare stage (runs 18a and 18b), since the spares moved cell area and
-wire past the record's 2%, and `runs/signoff.csv` was recorded again from
-run 18. Release 1.2 signed off in run 17, from commit cad9d26, and release
-1.1 in run 12, from commit 81e7d99.
+figures of run 18 included), and every own check passed: latency, stage
+balance placed and routed, fanout, floorplan and scan rules, scan shift,
+four-state reset, flat timing, the hand-off views, the tile views,
+`make targets-check` and `make antenna-check`. `runs/signoff.csv` was then
+recorded from run 19. The commits after 63836d2 change documents, test
+cases, the pending list and records, none of them an input of the layout. Release 1.3 signed off in run 18, from commit 1351a21,
+release 1.2 in run 17, from commit cad9d26, and release 1.1 in run 12, from
+commit 81e7d99.
 
 The sign-off command does not see the antennas of a net that crosses a
 hardened block's edge, since it reads the blocks as abstracts. The
@@ -170,67 +179,67 @@ Closed:
 
 - Specification, interface, integration notes and review table, the
   reference model, the RTL of both levels and the testbenches.
+- No port takes a transfer while the logic behind it is in reset:
+  `cmd_ready` is low in the cycle before a core reset acts, and the locked
+  testbench's runs `test=core_reset`, `test=resets +seed=3` and
+  `+seed=4`, which fail on release 1.3's RTL, pass on the RTL and on both
+  netlists (run record 19).
+- The func timing models and their check hold `scan_en` and `test_mode` at
+  0, as the func mode does. The check refuses views written with the
+  enables free (`tests/cases/liberty_scan_enables_free.sed`, 8 misses on
+  the `scan_en` arcs, run record 19).
 - The top's clock tree follows a plan (specification, section 5.3): a
   trunk along the logic band, clock gates copied by region beside their
   registers, and groups balanced to the latest, on the trunk's extracted
-  wire, with a trim on extracted parasitics. The port registers lie within
-  0.15 ns (`clk_core`) and 0.21 ns (`clk_cfg`) of their mean at slow (run
-  17).
+  wire, with a trim on extracted parasitics.
 - The flow's estimates use the extracted capacitance of Metal4 and Metal5
   (run record 08).
 - Repair on extracted parasitics is a stage of its own (`make top-eco`)
   that reroutes only the changed nets (run record 11). It moves a far
-  repair buffer beside a driver that has no stronger size, which cleared
-  the flat-timing miss of run 16 on the address of bank 1 (run records 15
+  repair buffer beside a driver that has no stronger size (run records 15
   and 16).
 - Hand-off views with their checks (`make handoff`, `make handoff-check`)
   and abstracts that carry the antenna figures of every signal pin
   (integration notes, section 10). The timing models read the parasitics
-  again for each output load, since OpenSTA keeps a net's reduced
-  parasitics from its first timing when `set_load` changes, which had left
-  every clock-to-output early, by up to 8.2 ps on `cfg_rdata[31]` (run
-  record 16). Every model now lies within 5.3 ps of the routed top.
+  again for each output load (run record 16), and every model lies within
+  2.9 ps of the routed top.
 - Release 1.2's recovery: ties shared, wire limit from the kit's wire RC,
   planned tile tree, top tree on extracted wire, power goals, and
-  `make targets-check` (run records 13 to 16). Every target of the
-  recovery is met in run 17.
+  `make targets-check` (run records 13 to 16).
 - Coverage and mutants at both levels, both levels through placement,
   gated and checked early, in CI.
-- Release 1.3's base layers: spare groups at both levels, placed after
-  global placement on fixed sites, their flops clocked and chained, their
-  ties of their own, counted and listed in the hand-off views
-  (specification, section 11; integration notes, section 11), the tile's
-  within its spacing and the top's not (below), and every gate within the
-  stricter deck's 220 at both levels (run records 17 and 18).
+- Release 1.3's base layers: spare groups at both levels within their
+  spacing and share, placed after global placement on fixed sites, their
+  flops clocked and chained, their ties of their own, counted and listed in
+  the hand-off views (specification, section 11; integration notes, section
+  11), and every gate within the stricter deck's 220 at both levels (run
+  records 17 to 19).
 - The tile's views are measured at each output load with the parasitics
   read again, and `make tile-views-check` holds them to the routed tile
   within 8 ps (run record 18).
 
 Open:
 
-- The top's spare spacing misses its 200 um in run 18 (560.37 um, 230
-  logic cells beyond it, the SRAM capture registers that the floorplan
-  fixes and their clock gates), because the site search took fixed cells
-  as obstacles only (`signoff/pending`). The search now counts them and
-  keeps the best of four sweeps with pairs of groups merged: on run 18's
-  floorplan, placement only, 51 groups (about 2.8% of the top) reach every
-  logic cell within 197.8 um. It has not been built to GDS, so HEAD's flow
-  differs from run 18's in `flow/spares.tcl` and `flow/spare_sites.py`.
-- One cell input lies over 200 in the stricter deck (200.2, `place18320`
-  on `u_feed.bank_data[441]`, from an SRAM output), within the 220 that
-  the sign-off command's notes let stand. The deck counts the Metal1
+- The top's spare spacing is met by 0.53 um (199.47 of 200 um) and the
+  extracted spread of `clk_core` by 0.011 ns (0.389 of 0.400 ns), so
+  neither leaves margin for a later change.
+- Two cell inputs lie over 200 in the stricter deck (201.1 on
+  `clkpad_8920587/A`, 200.1 on `u_bcast.g_tile[0].tx[11]`), within the 220
+  that the sign-off command's notes let stand. The deck counts the Metal1
   inside a cell, which OpenROAD's checker does not.
 - The steps of a metal-only change (integration notes, section 11.3) are
   written and not yet run, so sign-off's frozen check of the base layers
   has not judged one.
 - The tile's views hold one clock-to-output, the late one, which the top
-  reads for hold as well. On run 17's tile the early arrival was earlier
-  by up to 57.6 ps at slow (`scan_out[2]`). Flat timing, which reads the
+  reads for hold as well. On run 19's tile the early arrival is earlier by
+  up to 58.2 ps at slow (`scan_out[2]`). Flat timing, which reads the
   tile's netlist, judges hold across the tile's edge. The tile's outputs
   carry no `max_capacitance` in the views.
 - The hand-off abstract `fdg.lef` states the layout's antenna figures, and
   a chip flow on OpenROAD would misread them as this flow misread the
   tile's (run record 17).
+- The bound on `cfg_ack` (interface, section 2.3) is derived from the RTL
+  and not measured by a testbench.
 - The band's placement is left as it was, with the feeders in the middle
   of the band while banks 1 and 6 and the geometry SRAMs lie at its ends,
   and the broadcast nets keep a chain of repair buffers per sink (run
@@ -245,7 +254,10 @@ Open:
   model the resets by the SDC's bound and hold leakage only (integration
   notes, section 10.4).
 - Sign-off reads the top's setup better than flat timing on the same
-  netlist (+0.267 against +0.186 ns in run 18). Margins are judged against flat timing.
+  netlist (+0.234 against +0.116 ns in run 19). Margins are judged against
+  flat timing.
+- `scripts/tile_view_check.tcl` repeats the Liberty reader of
+  `scripts/liberty_check.tcl`.
 
 The SDC sets no clock-path transition limit, so no clock-path slew check of
 the project's own is needed. Nothing is drawn on TopMetal2, so the kit's
