@@ -15,8 +15,8 @@ section 8. The ports and their behaviour are given in Pumori-FDG
 focal-delay generator interface, section 2.
 
 The origin is the south-west corner of the die, and every position below is
-in um from it. The figures of this document come from run 18, the release
-build of the frozen RTL that the views were written from.
+in um from it. The figures of this document come from run 19, the release
+build that the views were written from.
 
 1.1 Layers
 ----------
@@ -93,8 +93,9 @@ that arrival.
 The transmit controller abuts the south edge. The 34 ``cmd_*`` pins of the
 valid and ready handshake are grouped in the middle of the edge, from x
 2,063 to 2,190 at a pitch of 3.84 um, and ``cmd_ready`` comes from a
-register gated by the synchronised core reset (interface, section 2.2). The budgets are 3.2 ns for input and
-output, counted from the same mean arrival.
+register gated by the synchronised core reset (interface, section 2.2). The
+budgets are 3.2 ns for input and output, counted from the same mean
+arrival.
 
 3.3 West edge
 -------------
@@ -110,7 +111,7 @@ and both run at 25 MHz in scan shift (specification, section 5.1). They enter
 on Metal3 on the west edge, at y 399.42 and 403.62, and the block's own trees
 start at the pins.
 
-The insertion delays below are those of run 18. First sink and Last
+The insertion delays below are those of run 19. First sink and Last
 register are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge at a clock transition of 0.0966
 ns, with the block's derate (early on the first sink, late on the last
@@ -120,7 +121,7 @@ view's own insertion delay. The mean is that of the SDC's
 are written but without derate (no port driver, no source latency), at the
 same clock transition.
 
-.. list-table:: Clock insertion, run 18
+.. list-table:: Clock insertion, run 19
    :header-rows: 1
 
    * - Port
@@ -130,34 +131,34 @@ same clock transition.
      - Mean (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.389
-     - 3.182
-     - 2.824
+     - 2.335
+     - 3.301
+     - 2.894
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.071
-     - 1.432
-     - 1.245
+     - 1.054
+     - 1.497
+     - 1.273
    * - ``clk_cfg``
      - slow_1p08V_125C
-     - 0.951
-     - 1.296
-     - 1.163
+     - 0.994
+     - 1.324
+     - 1.204
    * - ``clk_cfg``
      - fast_1p32V_m40C
-     - 0.397
-     - 0.532
-     - 0.484
+     - 0.423
+     - 0.563
+     - 0.512
 
-The tiles' clock pins are fed about 1.3 ns (slow) and 0.5 ns (fast) ahead
+The tiles' clock pins are fed about 1.4 ns (slow) and 0.6 ns (fast) ahead
 of the top's registers, so that the tiles' own trees end with them
 (specification, section 5.3). For the chip's tree, each clock port is a
 sink with the mean above as its insertion delay, and the registers that
 exchange data with the block (the beamformer's, the transmit controller's
 and the chip's register-port logic) must be balanced to it. Taken midway
 between their early and late arrival, the port registers of ``clk_core`` lie
-within 0.17 ns of its mean at slow and 0.09 ns at fast, and those of
-``clk_cfg`` within 0.16 ns and 0.06 ns.
+within 0.19 ns of its mean at slow and 0.10 ns at fast, and those of
+``clk_cfg`` within 0.15 ns and 0.06 ns.
 
 5 Port budgets
 ==============
@@ -267,7 +268,7 @@ that run side by side for over 50 um, which nothing of the block touches.
 
 The specification's static drop of 3% per rail is shared between the block's
 levels, 1.5% in the tile and 1.5% at the top, counted from the TopMetal1
-straps. The chip's own drop to the straps is outside that share. Run 18
+straps. The chip's own drop to the straps is outside that share. Run 19
 measured 0.27% (3.28 mV) at the top and 0.32% in the tile, 0.60% together,
 at 199 mW over the workload's stream at typical. That is about 166 mA from
 1.2 V, or 3.9 mA for each strap.
@@ -305,10 +306,10 @@ host sets ``run`` (interface, section 4.3).
 The block has 56 scan chain pairs, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 15 are the top's, and chains 16 + 10t to
 25 + 10t are the ten chains of tile ``u_tile<t>``. The lengths below are
-those of run 18, traced on its routed databases. They include one spare
+those of run 19, traced on its routed databases. They include one spare
 flop of each spare group (section 11), two of them in chain 0.
 
-.. list-table:: Scan chains, run 18
+.. list-table:: Scan chains, run 19
    :header-rows: 1
 
    * - Ports
@@ -325,12 +326,12 @@ flop of each spare group (section 11), two of them in chain 0.
      - top
      - ``clk_core``
      - 15
-     - 228 in chain 1, 229 in the others
+     - 229 in chains 1 to 14, 230 in chain 15
    * - ``scan_in[55:16]``, ``scan_out[55:16]``
      - tiles, 10 each
      - ``clk_core``
      - 40
-     - 161, or 162 in a tile's chains 3, 6 and 9
+     - 161
 
 No chain is longer than the specification's 250 flops, and every chain lies
 in one clock domain, so shifting needs no lockup latch (specification,
@@ -353,7 +354,7 @@ routing blockage at the chip.
 ========
 
 ``make handoff`` writes the views into ``build/handoff``. Every figure of
-this section comes from the views of run 18, the release build, unless it
+this section comes from the views of run 19, the release build, unless it
 names another run.
 
 .. list-table:: Hand-off views
@@ -399,10 +400,9 @@ each SPEF scale every capacitance by 1.12 and 0.88.
 The models are characterised on the routed top by
 ``flow/timing_model.tcl``, one corner and mode in each session. The
 installed ``write_timing_model`` of OpenSTA is not used for them, because it
-sets the derating factors aside while it writes. Its view of run 10 came out
-the same, apart from the library name, with and without the SDC's derates,
-and it holds setup and hold as single values and one clock-to-output value,
-the late one, against load only.
+sets the derating factors aside while it writes, and it holds setup and hold
+as single values and one clock-to-output value, the late one, against load
+only.
 
 The session reads the mode's SDC with its derates and without its drivers,
 loads, port budgets, clock uncertainty and source latency, and sweeps the
@@ -417,6 +417,11 @@ the ``_late`` file and early in the ``_early`` file. The chip reads them as
 one corner's maximum and minimum library, for example ``read_liberty -max``
 and ``read_liberty -min`` in OpenSTA, and reads one mode at a time, since the
 two modes' libraries name the same cell.
+
+The func SDC holds ``scan_en`` and ``test_mode`` at 0 by case analysis, as
+sign-off times that mode, so the func models carry no arc from either. The
+shift models carry the setup and hold arcs of ``scan_en`` to both clocks,
+since the session leaves out the shift SDC's case analysis on it.
 
 The arcs already hold the block's 5% derate. The chip must therefore not
 derate the block's instance again, for example with
@@ -454,9 +459,9 @@ The transitions end at 2.5074 ns, the kit's maximum transition at slow, and
 the points between are the kit's own breakpoints. The cell from 0.174 to
 0.3294 ns and 20 to 93.6 fF is halved both ways, at 0.2517 ns and 56.8 fF,
 since the rising clock-to-output bends most within it. An
-``sg13g2_buf_4`` gives 0.01 to 0.45 ns at the inputs. Only ``scan_in[35]``
-and ``scan_in[50]`` are driven above 0.3294 ns, at slow (0.37 to 0.45 ns),
-and they lie in the cell that ends at 0.6408 ns. The
+``sg13g2_buf_4`` gives 0.01 to 0.38 ns at the inputs. Only ``scan_in[35]``
+and ``scan_in[53]`` are driven above 0.3294 ns, rising at slow (0.35 to
+0.38 ns), and they lie in the cell that ends at 0.6408 ns. The
 SDC's loads of 10 and 20 fF are points of the grid. The inputs carry a
 ``max_transition`` of 2.5074 ns, and the outputs a ``max_capacitance`` of 0.3
 pF, the kit's default, since the SDC sets none.
@@ -466,7 +471,7 @@ The derate moves the port figures as below, read at the grid point of
 rising edge. The figures without the derate come from models written by the
 same script from the SDC without its ``set_timing_derate`` lines.
 
-.. list-table:: Port figures with and without the derate, run 18, ns
+.. list-table:: Port figures with and without the derate, run 19, ns
    :header-rows: 1
 
    * - Arc
@@ -475,49 +480,44 @@ same script from the SDC without its ``set_timing_derate`` lines.
      - Fast, derated
      - Fast, without
    * - ``cmd_data[0]`` setup
-     - -1.668
-     - -1.853
-     - -0.723
-     - -0.804
+     - -1.028
+     - -1.237
+     - -0.445
+     - -0.536
    * - ``cmd_data[0]`` hold
-     - 2.164
-     - 1.977
-     - 0.949
-     - 0.866
+     - 1.570
+     - 1.359
+     - 0.688
+     - 0.595
    * - ``cfg_wdata[0]`` setup
-     - -0.024
-     - -0.122
-     - 0.028
      - -0.014
-   * - ``scan_en`` setup to ``clk_core``
-     - 5.324
-     - 4.822
-     - 1.872
-     - 1.674
+     - -0.113
+     - 0.013
+     - -0.030
    * - ``dly_data[0]`` clock to output, late
-     - 3.586
-     - 3.415
-     - 1.564
-     - 1.489
+     - 3.699
+     - 3.523
+     - 1.620
+     - 1.543
    * - ``dly_data[0]`` clock to output, early
-     - 3.199
-     - 3.368
-     - 1.384
-     - 1.457
+     - 3.306
+     - 3.480
+     - 1.438
+     - 1.513
    * - ``cfg_rdata[0]`` clock to output, late
-     - 2.175
-     - 2.071
-     - 0.935
-     - 0.891
+     - 2.251
+     - 2.144
+     - 0.965
+     - 0.919
    * - ``cfg_rdata[0]`` clock to output, early
-     - 1.938
-     - 2.040
-     - 0.829
-     - 0.872
+     - 2.007
+     - 2.113
+     - 0.855
+     - 0.900
 
 Each model carries the block's leakage at its corner (``cell_leakage_power``),
 taken from the power analysis of the routed top with the SRAMs and tiles by
-their own views: 91.7 uW at slow, 19.7 uW at typical and 42.7 uW at fast.
+their own views: 91.4 uW at slow, 19.7 uW at typical and 42.6 uW at fast.
 
 10.2 Antenna figures of the abstract
 ------------------------------------
@@ -534,18 +534,16 @@ by one. The gate areas therefore lie between 0.1092 and 1.4508 um2, and
 every output has the 1.4136 um2 of diffusion of its ``sg13g2_buf_4``.
 
 The tile's abstract carries the same figures, so that the top's antenna
-repair sees the gates behind each tile pin. In release 1.0 a diode stood
-beside every tile pin instead, 1,908 of the top's 2,004. Release 1.1 has
-149 diodes in the top, placed by the repair where a net needed one, and 3
-in each tile. Run 16 of release 1.2 had 412 in the top, placed the same way,
-and 2 in each tile, and run 17 had 408 and 2. Release 1.3 repairs the nets
-that cross the edge of a tile or an SRAM at their cause (run record 17), and
-run 18 has 335 diodes in the top and 7 in each tile, besides the open diode
-of every spare group (section 11). The flow's antenna checks find no
-violation at either level of run 18, and sign-off's antenna checks pass at
-both levels. The kit's antenna deck made stricter (``make antenna-check``)
-finds one gate over the ratio of 200 in run 18's GDS, at 200.2
-(``place18320``, on ``u_feed.bank_data[441]``), and none over 220.
+repair sees the gates behind each tile pin. The repair places a diode where
+a net needs one, and the nets that cross the edge of a tile or an SRAM are
+repaired at their cause. Run 19 has 296 diodes in the top and 7 in each
+tile, besides the open diode of every spare group (section 11). The flow's
+antenna checks find no violation at either level of run 19, and sign-off's
+antenna checks pass at both levels. The kit's antenna deck made stricter
+(``make antenna-check``) finds two gates over the ratio of 200 in run 19's
+GDS, at 201.1 (``clkpad_8920587``, on ``clkleaf_537_net``) and 200.1 (the D
+input of ``u_bcast.g_tile[0].tx[11]$_DFF_P_``, on ``u_bcast.trunk_tx[11]``),
+and none over 220.
 
 10.3 Checks of the views
 ------------------------
@@ -571,12 +569,10 @@ table cell of widths h1 and h2 the error of bilinear interpolation is at
 most (h1\ :sup:`2` \|f11\| + h2\ :sup:`2` \|f22\|) / 8, with each second
 derivative taken as the larger second difference at the cell's two ends.
 Over the cells that a chip uses (transitions below 0.3294 ns and loads below
-93.6 fF) the largest such bound was 7.5 ps in the views of run 10
-(``dly_data[44]``, rising clock-to-output at slow), 7.3 ps in those of run
-12 (``dly_data[144]``), 4.2 ps in those of runs 16 and 17, and is 4.6 ps in
-those of run 18 (``scan_in[38]``, setup at slow in mode shift). The values
-are rounded to 0.005 ps. The check also fails where any table bends more
-than the tolerance within those cells.
+93.6 fF) the largest such bound is 4.0 ps in the views of run 19
+(``scan_in[51]``, hold at typical). The values are rounded to 0.005 ps. The
+check also fails where any table bends more than the tolerance within those
+cells.
 
 ``scripts/lef_check.py`` compares each abstract with its GDS and netlists.
 Every port of the logical netlist, and every port with the supplies of the
@@ -591,10 +587,10 @@ the GDS may hold nothing on TopVia2 or TopMetal2 at any level of its
 hierarchy. The tile's abstract is checked with the generic rules, up to
 Metal5.
 
-Every check passed on the views of run 18, with the results below. The
+Every check passed on the views of run 19, with the results below. The
 largest bound is the check's own estimate over the cells that a chip uses.
 
-.. list-table:: Checks of the views, run 18
+.. list-table:: Checks of the views, run 19
    :header-rows: 1
 
    * - Check
@@ -603,29 +599,29 @@ largest bound is the check's own estimate over the cells that a chip uses.
      - Largest bound
      - Result
    * - Models, func at slow
-     - 7,040 figures
-     - 4.6 ps (``scan_in[35]``, hold)
-     - 3.8 ps (``dly_data[88]``, rising clock to output)
+     - 7,024 figures
+     - 1.7 ps (``scan_in[48]``, hold)
+     - 3.4 ps (``dly_data[98]``, rising clock to output)
      - Pass
    * - Models, func at typical
-     - 7,040 figures
-     - 2.9 ps (``scan_in[32]``, hold)
-     - 4.0 ps (``scan_in[49]``, hold)
+     - 7,024 figures
+     - 2.6 ps (``scan_in[38]``, hold)
+     - 4.0 ps (``scan_in[51]``, hold)
      - Pass
    * - Models, func at fast
-     - 7,040 figures
-     - 2.6 ps (``scan_in[48]``, hold)
-     - 3.1 ps (``scan_in[38]``, hold)
+     - 7,024 figures
+     - 2.7 ps (``scan_in[50]``, hold)
+     - 3.2 ps (``scan_in[51]``, hold)
      - Pass
    * - Models, shift at slow
      - 7,264 figures
-     - 5.4 ps (``scan_in[35]``, setup)
-     - 4.6 ps (``scan_in[38]``, setup)
+     - 1.9 ps (``scan_in[48]``, setup)
+     - 3.4 ps (``dly_data[98]``, rising clock to output)
      - Pass
    * - Models, shift at fast
      - 7,264 figures
-     - 2.9 ps (``scan_in[48]``, setup)
-     - 3.2 ps (``scan_in[38]``, setup)
+     - 2.9 ps (``scan_in[38]``, setup)
+     - 3.3 ps (``scan_in[51]``, setup)
      - Pass
    * - Abstract of the top
      - 399 pins, antenna figures of 397
@@ -638,25 +634,29 @@ largest bound is the check's own estimate over the cells that a chip uses.
      -
      - Pass
    * - Spare list of the top
-     - 50 groups, written again from the database
+     - 52 groups, written again from the database
      - None
      -
      - Pass
    * - Spare list of the tile
-     - 21 groups, written again from the database
+     - 18 groups, written again from the database
      - None
      -
      - Pass
 
-The largest differences lie on the rising setup and hold of
-``scan_in[35]`` at slow, where an ``sg13g2_buf_4`` gives a rising
-transition of 0.45 ns, inside the cell from 0.3294 to 0.6408 ns. Every
-clock-to-output delay and output transition is within 2.1 ps of the block's
-own figure.
+The largest differences lie on the setup and hold of scan inputs at fast
+and typical, at the check's points between grid points. At slow, where an
+``sg13g2_buf_4`` gives ``scan_in[35]`` and ``scan_in[53]`` a rising
+transition of up to 0.38 ns, inside the cell from 0.3294 to 0.6408 ns,
+every scan input is within 1.9 ps of the block's own figure. Every
+clock-to-output delay and output transition is within 2.3 ps of the
+block's.
 
 Each check fails on its cases in ``tests/cases``: a moved table point
 (``liberty_shifted_point.sed``, ``liberty_shifted_setup.sed``), a late model
-written without derates (``liberty_no_derate.sed``), and in the abstracts a
+written without derates (``liberty_no_derate.sed``), func views written
+with the scan enables free (``liberty_scan_enables_free.sed``), which it
+refuses on the setup and hold arcs from ``scan_en``, and in the abstracts a
 changed gate or metal area, removed antenna lines, a diffusion area on the
 wrong layer, an unknown antenna statement and a pin on TopMetal2
 (``lef_*.sed``).
@@ -665,7 +665,7 @@ wrong layer, an unknown antenna statement and a pin on TopMetal2
 -----------------------------
 
 The following items remain for the chip to cover. The figures are measured
-on the views of run 18.
+on the views of run 19.
 
 .. list-table:: Limits of the views
    :header-rows: 1
@@ -674,7 +674,7 @@ on the views of run 18.
      - Effect
      - At the chip
    * - Coarser interpolation above 0.3294 ns, between the grid points 0.3294, 0.6408, 1.263 and 2.5074 ns
-     - Bound of up to 28 ps on a constraint (``cmd_data[2]`` setup, slow; 15 ps on ``cmd_valid`` at fast) and 19 ps on a clock-to-output (``dly_data[88]``, slow), against 4.6 ps below 0.3294 ns and 93.6 fF and 8.6 ps on loads above 93.6 fF. Only ``scan_in[35]`` and ``scan_in[50]`` are compared there, at slow, and the check finds them within 5.4 ps
+     - Bound of up to 28 ps on a constraint (``cmd_data[0]`` setup, slow, and 15 ps at fast) and 18 ps on a clock-to-output (``dly_data[98]``, slow), against 4.0 ps below 0.3294 ns and 93.6 fF and 7.5 ps on loads above 93.6 fF. Only ``scan_in[35]`` and ``scan_in[53]`` are compared there, at slow, and the check finds them within 1.9 ps
      - Keep the port transitions below 0.33 ns, or keep that margin
    * - A flat 5% derate, as the block is signed off
      - No depth or distance dependence, and no statistical variation
@@ -683,19 +683,19 @@ on the views of run 18.
      - The func and shift libraries name the same cell with different arcs (``scan_in`` setup exists in shift only)
      - Read one mode's pair at a time
    * - Reset pins modelled by the SDC's bound
-     - ``rst_core_n`` and ``rst_cfg_n`` carry setup and hold arcs for the 7.14 ns bound to the first synchroniser stage, not recovery or removal checks
+     - ``rst_core_n`` and ``rst_cfg_n`` carry setup arcs for the 7.14 ns bound to the first synchroniser stage, and no hold, recovery or removal checks
      - Treat the resets as asynchronous, within that bound
    * - Leakage only
      - No internal or switching power in the models
-     - Take the block's power from section 6, 199 mW at typical over the workload's stream (run 18)
+     - Take the block's power from section 6, 199 mW at typical over the workload's stream (run 19)
    * - No cumulative antenna ratio in the abstract
-     - Pins carry partial areas, not ``ANTENNAMAXAREACAR``. The largest port net inside the block holds 252 um2 of metal (``scan_in[35]``, behind 0.73 um2 of gate)
+     - Pins carry partial areas, not ``ANTENNAMAXAREACAR``. The largest port net inside the block holds 253 um2 of metal (``scan_in[53]``, behind 0.73 um2 of gate)
      - Add the partial areas to the chip's wire
 
 11 Spare cells and metal-only changes
 =====================================
 
-From release 1.3 the base layers of both levels are final. Each level holds
+The base layers of both levels are final from release 1.3.1. Each level holds
 groups of spare cells (specification, section 11), so that a later logic
 change is made in the metal layers alone and the chip keeps its base masks.
 Such a change keeps the block's outline, pins and base layers, and the block
@@ -779,13 +779,13 @@ the number of pins it drives, its free pins and the names of the pins
 driven. Free is the
 number of pins the tie can take before it drives seven, one below the kit's
 fanout limit. A spare input that a change takes off its tie adds a free pin
-to that tie. The first line of the tile's first group in run 18 reads
+to that tie. The first line of the tile's first group in run 19 reads
 
 .. code-block:: text
 
-   group spare_g00 at 45.84 120.96 um, 13 cells
+   group spare_g00 at 17.04 109.62 um, 13 cells
 
-and the tie table of every group of release 1.3 reads, with its own group
+and the tie table of every group of run 19 reads, with its own group
 number,
 
 .. code-block:: text
@@ -867,9 +867,9 @@ only, and are therefore estimates.
 
    * - Figure
      - Rests on
-   * - Power of 199 mW (run 18), about 44 mW of it in the SRAMs
+   * - Power of 199 mW (run 19), about 44 mW of it in the SRAMs
      - The SRAMs' Liberty power tables at typical, and power analysed at typical only
-   * - Static drop of 0.27% at the top (run 18)
+   * - Static drop of 0.27% at the top (run 19)
      - SRAM currents from their Liberty views, with the drop stopping at the SRAMs' Metal4 supply pins
    * - Timing at fast_1p32V_m40C on paths through an SRAM
      - The SRAMs' fast views, characterised at -55 C and not at -40 C
