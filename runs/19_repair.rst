@@ -138,7 +138,13 @@ included, and so did every own check:
    signoff: every step passed
 
 The figures were then recorded from run 19 with ``--record``
-(``runs/signoff.csv``).
+(``runs/signoff.csv``), and ``signoff run --release`` on both levels of run
+19, with the empty pending list, compared them:
+
+.. code-block:: text
+
+   SIGNOFF PASS fdg_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS fdg: 31 passed; not applicable: frozen, rebuilt, faults
 
 Results
 =======

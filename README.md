@@ -164,7 +164,8 @@ figures of run 18 included), and every own check passed: latency, stage
 balance placed and routed, fanout, floorplan and scan rules, scan shift,
 four-state reset, flat timing, the hand-off views, the tile views,
 `make targets-check` and `make antenna-check`. `runs/signoff.csv` was then
-recorded from run 19. The commits after 63836d2 change documents, test
+recorded from run 19, and `signoff run --release` on both levels of run 19
+gave SIGNOFF PASS against it. The commits after 63836d2 change documents, test
 cases, the pending list and records, none of them an input of the layout. Release 1.3 signed off in run 18, from commit 1351a21,
 release 1.2 in run 17, from commit cad9d26, and release 1.1 in run 12, from
 commit 81e7d99.
