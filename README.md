@@ -27,8 +27,9 @@ the synchronised core reset (interface, sections 2.2 and 5.3), and only the
 implementation's own reads of the flow SDC free the scan enables, so the
 func models hold both at 0 as the func mode does (run record 19). It was
 laid out again as a new run, which also builds the spare site search that
-counts fixed cells as logic cells. The testbenches, the outline, the macro
-placement and the pin sides are those of release 1.3. Its figures come from
+counts fixed cells as logic cells. The outline, the macro placement and the
+pin sides are those of release 1.3, and the top testbench now checks that no
+command is transferred where a core reset acts. Its figures come from
 run 19, one `make signoff SIGNOFF_JOBS=8` from a clean checkout of commit
 63836d2 with an empty `build/`, which gave SIGNOFF PASS at both levels and
 ended with `signoff: every step passed`. Release 1.3's figures come from
